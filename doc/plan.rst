@@ -1,0 +1,237 @@
+Kazbek-ED plan
+==============
+
+Kazbek-ED measures the bit-error ratio of eight PAM4 receive lanes at
+106.25 Gb/s and bins the errors of each lane's eye-monitor slicer over a
+grid of 32 sampling phases by 16 thresholds. A shared fit engine turns the
+bins into eye contours at two target error ratios. The block is one flat
+level, ``kazbek_ed``, in ASAP7, clocked at 1.476 GHz (677.6 ps) on
+``clk_main`` and 800 MHz on ``clk_fabric``. What is seen at its ports and
+registers is specified in "Kazbek-ED interface"; this page explains how
+the block is built.
+
+Units
+-----
+
+Everything but the packet port runs on ``clk_main``. Each lane is one
+``kazbek_lane``, placed as a column in the PHY's lane order. The shared
+units sit in a middle column between lane ``LANES/2 - 1`` and lane
+``LANES/2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Where
+     - Function
+   * - ``kazbek_ed``
+     - top
+     - Lanes, middle units, scan ports
+   * - ``kazbek_lane``
+     - lane
+     - Front, sequencer, accumulator and stop of one lane
+   * - ``kazbek_lane_front``
+     - lane
+     - Input stage, reference generator, detectors, sync and counters
+   * - ``kazbek_input_stage``
+     - lane
+     - Two register stages on both words and ``phy_lane_ready``
+   * - ``kazbek_prbs_generator``
+     - lane
+     - 31-bit state, 72 steps a cycle, seed load, reference word
+   * - ``kazbek_error_detector``
+     - lane
+     - Masked xor and 72-bit popcount (main and eye instances)
+   * - ``kazbek_sync_monitor``
+     - lane
+     - ``HUNT`` and ``LOCKED``, seed choice, bad-word check
+   * - ``kazbek_lane_counters``
+     - lane
+     - Link and eye counters with their snapshots
+   * - ``kazbek_sweep_sequencer``
+     - lane
+     - Grid walk, settle, dwell, repeat, rewind
+   * - ``kazbek_bin_accumulator``
+     - lane
+     - Dwell sum, bank read and write, bin add
+   * - ``kazbek_lane_stop``
+     - lane
+     - Lane-bus stop, lane registers, status, contour buffer
+   * - ``kazbek_reset_control``
+     - middle
+     - Reset synchronizers, delayed main reset, link reset handshake
+   * - ``kazbek_fabric_port``
+     - middle
+     - AXI4-Stream slave and master, drop and abort rules
+   * - ``kazbek_async_fifo``
+     - middle
+     - Gray-pointer FIFO, one inbound and one outbound
+   * - ``kazbek_packet_parser``
+     - middle
+     - Packet decode and checks, global registers, commands, table load
+   * - ``kazbek_read_engine``
+     - middle
+     - Read packets through the read buffer, error packets
+   * - ``kazbek_lane_bus_arbiter``
+     - middle
+     - Transfer grant, outstanding count, west and east chains
+   * - ``kazbek_fit_engine``
+     - middle
+     - Q lookup, least-squares fit, crossings
+   * - ``kazbek_ram_256x64``, ``kazbek_ram_128x64``, ``kazbek_ram_256x32``
+     - both
+     - SRAM wrappers
+   * - ``kazbek_clock_gate``, ``kazbek_synchronizer``
+     - both
+     - Clock gate and synchronizer wrappers
+
+Lane pipeline
+-------------
+
+The word at the pins in cycle t moves through the lane as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - t
+     - Word at the pins
+   * - t+1
+     - Pin register
+   * - t+2
+     - Fan-out register, reference word register aligned with it
+   * - t+3
+     - (word xor reference) and mask, main and eye
+   * - t+4
+     - Popcount of nine 8-bit groups
+   * - t+5
+     - Word error counts; compared flag and lock decision (front outputs)
+   * - t+6
+     - Counters and dwell sum
+   * - t+5 to t+7
+     - Bank read issued in t+5, read data at the macro in t+6, read register
+       in t+7, bin add in t+7
+   * - t+8
+     - Sum register drives the bank write
+
+A dwell whose last word is at the pins in cycle E is therefore written to
+its bank in cycle E+8, inside the bound of 10 cycles. The read of the bin
+is issued three cycles before its write. Dwells are at least 4 words
+long, so the next update of the same bin issues its read no earlier than
+E+9, after the write, and no forwarding is needed. The bin-add loop is the
+read register, the 48-bit add and the sum register. Two dwells in a row on
+one bank (repeats) use it in E+5 and E+8, then E+9 and E+12, and a lane-bus
+read of the bank takes any other cycle.
+
+The PRBS loop is the 31-bit state with its polynomial select and seed
+load. The 72 reference bits are computed from the state and registered,
+outside the loop.
+
+Front outputs
+~~~~~~~~~~~~~
+
+``kazbek_lane_front`` presents, in cycle t + ``FRONT_LATENCY`` (5) for the
+word at the pins in cycle t:
+
+* ``word_compared``: the word is compared (locked, ready, not bad);
+* ``eye_errors`` (7 bits): masked errors of the eye word;
+* ``locked``: the lane is ``LOCKED``.
+
+Its inputs from the stop are the lane's ``LANE_CONTROL`` fields, the mask,
+and one-cycle pulses for ``resync``, ``snapshot``, ``clear_counters`` and
+``link_bits_load`` (with its value). It returns the four counter
+snapshots.
+
+Sequencer and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer works in port time: it changes the phase and threshold
+outputs and counts settle and dwell words as the interface defines them.
+Each dwell gets a tag (bin, first dwell of the bin, epoch) that a delay
+line of ``FRONT_LATENCY`` cycles brings level with the front's outputs.
+The accumulator sums ``eye_errors`` over the dwell and ANDs
+``word_compared``. A dwell with a word not compared is not written; the
+accumulator reports it, and the sequencer rewinds to that point, flips
+the epoch so that dwells already in flight are dropped, waits for
+``locked`` and dwells again.
+
+Lane bus
+--------
+
+A request pipeline and a response pipeline run west and east from the
+middle. Each lane stop registers the request it passes on and the
+response it passes back, so no path spans more than one lane's width.
+Lanes 0 to ``LANES/2 - 1`` are on the west chain, the rest on the east
+chain. The request (``lane_request_t``) carries valid, broadcast, lane,
+write, target, a 9-bit address and 64 bits of data; the response
+(``lane_response_t``) carries valid and 64 bits of data.
+
+* A stop acts on a request for its lane, and on every broadcast.
+* Every request that is not a broadcast gets exactly one response, in
+  request order; a write answers 0. Broadcasts get none.
+* Broadcasts carry ``SWEEP_GRID`` and ``SWEEP_TIMING`` (target 4, address
+  2 and 3) and commands (target 15, address = command code).
+* A stop holds up to ``STOP_DEPTH`` (4) requests. Bin reads wait for a
+  bank cycle that the accumulator leaves free.
+* The end stops (lane 0 and lane ``LANES - 1``) answer 0 to any request
+  that reaches them for a lane beyond them.
+* A stop asserts that it never loads its response register in a cycle
+  when a response from further out is passing through it.
+
+Masters (the parser for lane writes, broadcasts and configuration reads,
+the read engine and the fit engine) reach the bus through the arbiter.
+A master raises ``bus_request`` and keeps it high for its whole transfer.
+The arbiter grants one master at a time, round robin, takes a request in
+a cycle with ``req.valid`` and ``req_ready``, and keeps at most
+``STOP_DEPTH`` requests outstanding. Responses go to the owner in order.
+The master drops ``bus_request`` once it has all its responses, and the
+next master is granted after that. A read packet and each lane of a fit
+are one transfer each, so responses from different lanes never meet.
+
+Packet path
+-----------
+
+``kazbek_fabric_port`` runs on ``clk_fabric``. It passes inbound beats
+(64 bits and ``tlast``) into an asynchronous FIFO to the parser, and
+outbound beats from a second FIFO to ``m_axis``. Both FIFOs are 16 entries
+of 65 bits with Gray-coded pointers and two-stage synchronizers.
+
+The parser takes packets in order. Global registers and the timestamp
+live in the parser. Lane configuration writes and reads go over the lane
+bus. ``START_SWEEP`` broadcasts ``SWEEP_GRID``, ``SWEEP_TIMING`` and then
+the command; the parser keeps its own copy of the timing for the fit.
+Read packets and error answers go to the read engine, which copies the
+words into the 128x64 read buffer and then drains the header and words
+into the outbound FIFO.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and are synchronized in each
+domain. Flops have synchronous resets, because ASAP7's scan flop has no
+reset pin.
+
+* The main domain asserts its core reset 16 cycles after its synchronizer
+  sees ``rst_main_n`` low. The fabric port sees ``rst_main_n`` through its
+  own synchronizer and has dropped ``s_axis_tready`` well before.
+* Either reset starts a link reset on both sides: both FIFOs and the
+  packet framing. The fabric side holds its link reset until it has seen
+  the main side enter and leave its own. The main side holds its link
+  reset for at least 8 cycles and until it has seen the fabric side in
+  link reset. So neither side runs while the other side's pointers are
+  stale.
+* The fabric port keeps its inbound packet-open flag through a main
+  reset, and drops beats to ``tlast`` only if that flag was set. It keeps
+  its outbound packet-open flag too, and ends a cut packet with the
+  aborted beat.
+
+Clocking, scan and clock gating
+-------------------------------
+
+Clock gates are ``kazbek_clock_gate`` (an ICG cell with its test enable on
+``test_mode``). A lane's input stage, generator and detectors stop when
+the lane is disabled; configuration, snapshot and FIFO storage registers
+are gated by their load enables. Scan flops are swapped in after the
+floorplan and stitched by location after a first global placement; the
+RTL carries the scan ports with ``scan_out`` tied low.
