@@ -1,0 +1,24 @@
+# Command lines of the team's tools, included by the top Makefile
+
+# synthesis: $(call run_synthesis,OUT_DIR,SDC,SOURCES)
+run_synthesis = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(LANES) $(THREADS) $(3) > $(1)/synth.log 2>&1
+
+# the router, one stage script of flow/: $(call run_stage,SCRIPT,LOG)
+run_stage = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# the simulator: $(call run_simulation,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
+run_simulation = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4) > $(5) 2>&1
+
+# reference of the RTL for the equivalence check: $(call run_reference,FILE,SOURCES)
+REFERENCE_LIBS = $(foreach view,fakeram_256x64 fakeram7_128x64 fakeram7_256x32 asap7sc7p5t_SEQ_LVT_SS_nldm_220123,\
+  --lib /opt/orfs/flow/platforms/asap7/lib/NLDM/$(view).lib)
+run_reference = gatesyn ref --top kazbek_ed -G LANES=$(LANES) $(REFERENCE_LIBS) -o $(1) --findings $(1).findings $(2) > $(1).log 2>&1
+
+# the simulator's elaboration alone: $(call run_elaboration,FILES,LOG)
+run_elaboration = poppy elab $(1) > $(2) 2>&1
+
+# equivalence of the netlist with that reference, in a real folder that holds both under in/:
+# $(call run_equivalence,FOLDER)
+run_equivalence = cp tools/equiv.yaml $(1)/job.yaml && cd $(1) && eqcheck --config job.yaml > run.log 2>&1
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
