@@ -1,0 +1,176 @@
+# Kazbek-ED build: synthesis, layout stages, testbench and sign-off
+#
+# A step is redone when the content of its inputs changes, not their dates: each step has a stamp under
+# build/stamps that holds the sha256 of its inputs and is rewritten only when that sum moves.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LANES ?= 8
+THREADS ?= 4
+SEED ?= 1
+SLVT_LIMIT := 32
+DESIGN ?= design.json
+CONFIG ?= signoff/kazbek_ed.toml
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+BENCH_DIR := $(BUILD)/bench
+
+include tools/tools.mk
+
+# design.json: one key path gives a list of words
+design_words = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); \
+  [value := value[int(key) if isinstance(value, list) else key] for key in sys.argv[2:]]; \
+  print(" ".join(value or []) if isinstance(value, list) else value)' $(DESIGN) $(1))
+
+ifeq ($(wildcard $(DESIGN)),)
+$(warning $(DESIGN) is missing, so the design has no files)
+design_words =
+endif
+
+RTL_FILES := $(call design_words,files)
+SYNTH_SOURCES := $(filter-out rtl/macros/%,$(RTL_FILES))
+BENCH_FILES := $(call design_words,bench files)
+BENCH_TOP := $(call design_words,bench top)
+BENCH_INCLUDES := $(call design_words,inc) $(call design_words,bench inc)
+BENCH_TIMESCALE := $(call design_words,bench timescale)
+BENCH_PERIOD := $(call design_words,clocks 0 period_ns)
+MODEL := $(call design_words,model)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# stamp: write the sum of the files and words given to $@, only when it differs
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth equiv floorplan pdn scan_swap place bench model signoff-early signoff ci clean versions FORCE
+
+all: place
+
+# synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/kazbek_ed.v
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(SYNTH_SOURCES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(words $(SYNTH_SOURCES)) files, log in $(SYNTH_DIR)/synth.log"
+	$(call run_synthesis,$(SYNTH_DIR),constraints/func.sdc,$(SYNTH_SOURCES))
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@awk '$$3 == "cells" { total = $$1 } $$3 ~ /_SL$$/ { slvt += $$1 } \
+	  END { share = 100 * slvt / total; printf "SLVT cells: %d of %d (%.1f %%, at most %d %%)\n", slvt, total, share, $(SLVT_LIMIT); \
+	  exit share > $(SLVT_LIMIT) }' $(SYNTH_DIR)/cells.txt
+
+synth: $(SYNTH_NETLIST)
+
+# equivalence of the netlist with the RTL, in the real folder behind build, since the checker takes no
+# path through a link
+EQUIV_DIR = $(shell realpath -m $(SYNTH_DIR))/equiv
+
+$(STAMPS)/equiv.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SOURCES) tools/equiv.yaml tools/tools.mk,LANES=$(LANES))
+
+$(SYNTH_DIR)/equivalent: $(STAMPS)/equiv.sha
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@cp -r $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/
+	$(call run_reference,$(EQUIV_DIR)/in/ref.v,$(SYNTH_SOURCES))
+	$(call run_equivalence,$(EQUIV_DIR)) || { tail -n 3 $(EQUIV_DIR)/run.log; exit 1; }
+	@tail -n 1 $(EQUIV_DIR)/run.log
+	@touch $@
+
+equiv: $(SYNTH_DIR)/equivalent
+
+# layout stages, in order: each reads the last one's database (the first reads the netlist) and writes
+# build/flow/STAGE.odb and build/flow/STAGE.def
+STAGES := floorplan pdn scan_swap place
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*)
+
+define layout_stage
+$(STAMPS)/$(1).sha: $(2) FORCE
+	$$(call stamp,flow/$(1).tcl $(FLOW_SHARED) $(CONSTRAINTS) tools/tools.mk $(2),THREADS=$(THREADS) SEED=$(SEED))
+
+$(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(STAMPS)/$(1).sha
+	@mkdir -p $(FLOW_DIR)
+	@echo "$(1), log in $(FLOW_DIR)/$(1).log"
+	FLOW_IN=$(2) FLOW_OUT=$(FLOW_DIR)/$(1) FLOW_THREADS=$(THREADS) FLOW_SEED=$(SEED) \
+	  $$(call run_stage,flow/$(1).tcl,$(FLOW_DIR)/$(1).log)
+
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+
+STAGE_INPUTS := $(SYNTH_NETLIST) $(STAGES:%=$(FLOW_DIR)/%.odb)
+$(foreach index,$(shell seq $(words $(STAGES))),$(eval $(call layout_stage,$(word $(index),$(STAGES)),$(word $(index),$(STAGE_INPUTS)))))
+
+# testbench, one run for each plusargs entry of design.json
+# The clock gate wrapper instantiates a kit cell, which the simulator needs as a model of its own.
+define CLOCK_GATE_MODEL
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enabled;
+  always_latch if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+endef
+
+$(STAMPS)/bench.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(BENCH_FILES) $(foreach folder,$(BENCH_INCLUDES),$(wildcard $(folder)/*)) $(DESIGN) tools/tools.mk,SEED=$(SEED))
+
+$(BENCH_DIR):
+	@mkdir -p $@
+
+$(BENCH_DIR)/passed: $(STAMPS)/bench.sha | $(BENCH_DIR)
+	$(file >$(BENCH_DIR)/cells.sv,$(CLOCK_GATE_MODEL))
+	@printf '%s\n' $(BENCH_INCLUDES:%=+incdir+%) $(if $(BENCH_TIMESCALE),--timescale $(BENCH_TIMESCALE)) \
+	  $(BENCH_DIR)/cells.sv $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] or [""]))' $(DESIGN) > $(BENCH_DIR)/runs.txt
+	@run=0; failed=0; while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
+	  if $(call run_simulation,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(SEED),$$plusargs +period_ns=$(BENCH_PERIOD),$$log) \
+	    && tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "bench $$plusargs: passed"; \
+	  else echo "bench $$plusargs: failed, see $$log"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "$$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
+	@touch $@
+
+bench: $(BENCH_DIR)/passed
+
+# reference model, compiled on its own through the simulator with the package that it imports
+$(STAMPS)/model.sha: FORCE
+	$(call stamp,rtl/kazbek_pkg.sv $(MODEL) tools/tools.mk,)
+
+$(BENCH_DIR)/model.log: $(STAMPS)/model.sha | $(BENCH_DIR)
+	$(call run_elaboration,rtl/kazbek_pkg.sv $(MODEL),$@) || { cat $@; rm -f $@; exit 1; }
+	@echo "model $(MODEL): compiled"
+
+model: $(BENCH_DIR)/model.log
+
+# sign-off
+EARLY_LAYOUT := $(FLOW_DIR)/$(lastword $(STAGES)).def
+
+signoff-early: $(EARLY_LAYOUT)
+	signoff run $(CONFIG) --early $(EARLY_LAYOUT)
+
+signoff: $(SYNTH_NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	signoff run $(CONFIG)
+
+ci: model equiv signoff-early bench
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(BENCH_DIR)
+	rm -f $(foreach stage,$(STAGES),$(FLOW_DIR)/$(stage).odb $(FLOW_DIR)/$(stage).def $(FLOW_DIR)/$(stage).log)

@@ -1,0 +1,13 @@
+# Kazbek-ED functional mode
+set main_period 677.6
+set fabric_period 1250.0
+set test_value 0
+
+# port budgets, from the mean clock arrival
+set phy_input_budget 240.0
+set phy_output_budget 270.0
+set packet_budget 625.0
+set main_other_budget [expr {0.4 * $main_period}]
+set fabric_other_budget [expr {0.4 * $fabric_period}]
+
+source [file join [file dirname [info script]] kazbek_ed.sdc]

@@ -1,0 +1,13 @@
+# Kazbek-ED scan shift mode, both clocks at 200 MHz
+set main_period 5000.0
+set fabric_period 5000.0
+set test_value 1
+
+# port budgets, from the mean clock arrival
+set phy_input_budget 1000.0
+set phy_output_budget 1000.0
+set packet_budget 1000.0
+set main_other_budget 1000.0
+set fabric_other_budget 1000.0
+
+source [file join [file dirname [info script]] kazbek_ed.sdc]

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow, with the stage that it reached. Slack is at the slow corner (SS, 0.63 V,
+100 C) against ``clk_main`` at 677.6 ps, in ps. Area is the cell area in um2, macros included. A dash marks
+a figure that the stage does not give yet. Each run has a record of its own beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+   * - `First synthesis <synth_first.rst>`_
+     - synthesis
+     - +31 (estimate), -99 (ideal wires, no repair)
+     - 0 (estimate), -7106
+     - -6 (ideal clocks)
+     - \-
+     - \-
+     - 26,909
+   * - `First placement <synth_first.rst#placement>`_
+     - placement, scan stitched
+     - +23 (estimate after repair)
+     - 0
+     - \-
+     - 0.099 (placer density)
+     - \-
+     - 30,095
