@@ -1,0 +1,73 @@
+# Stages floorplan, pdn, scan_swap, place: each reads $FLOW_IN (netlist, then the last .odb) and writes $FLOW_OUT.odb and .def
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# paths
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+set platform_dir [flow_env PLATFORM_DIR [file join [flow_env FLOW_HOME /opt/orfs/flow] platforms asap7]]
+set sdc_file [flow_env SDC_FILE [file join $repo_dir constraints func.sdc]]
+set hook_dir [file join $repo_dir tools hooks]
+set thread_count [flow_env FLOW_THREADS 4]
+
+# views, slow corner
+set vt_flavours [flow_env FLOW_VT {L R SL}]
+set lib_corner SS
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL*}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# floorplan
+set lanes 8
+set aspect_ratio 5.0
+set target_utilisation 0.62
+# Scan flops are added after the floorplan and the tree and repair after that,
+# so the outline is sized for the netlist plus these shares of its cell area.
+set clock_tree_share 0.03
+set repair_share 0.05
+set middle_width 60.0
+set channel_width 12.0
+set macro_halo 2.0
+set row_height 0.270
+set site_width 0.054
+# Outline steps that keep rows, sites and the M4 and M5 tracks in step at the edges
+set outline_step_x 0.432
+set outline_step_y 2.160
+
+# pins
+set pin_layers {M5 M7}
+set pin_depth 0.200
+
+# routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# taps: the kit allows 30 um from a tap along each well
+set tap_distance 25
+
+# grid
+set rail_width 0.018
+set m5_strap {width 0.120 spacing 0.072 pitch 2.700 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set pin_clearance 1.0
+set m7_strap {width 0.288 spacing 0.096 pitch 10.800 offset 2.700}
+set m8_strap {width 1.600 spacing 1.600 pitch 21.600 offset 5.400}
+set m9_strap {width 1.600 spacing 1.600 pitch 21.600 offset 5.400}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_enable_port scan_en
+set scan_strip_width 5.0
+
+# placement
+set place_density 0.68
+set place_seed [flow_env FLOW_SEED 1]
+set place_repair_timing 1
