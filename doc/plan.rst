@@ -208,9 +208,12 @@ into the outbound FIFO.
 Resets
 ------
 
-Both resets are asynchronous at the pins and are synchronized in each
-domain. Flops have synchronous resets, because ASAP7's scan flop has no
-reset pin.
+Both resets are asynchronous at the pins. ``rst_main_n`` is synchronized
+in both domains, ``rst_fabric_n`` only in the fabric domain: the main side
+follows the fabric side's own link-reset register, synchronized into
+``clk_main``, so that it never starts its link reset while
+``s_axis_tready`` is still high. Flops have synchronous resets, because
+ASAP7's scan flop has no reset pin.
 
 * The main domain asserts its core reset 16 cycles after its synchronizer
   sees ``rst_main_n`` low. The fabric port sees ``rst_main_n`` through its
