@@ -50,7 +50,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth equiv floorplan pdn scan_swap place bench model signoff-early signoff ci clean versions FORCE
+.PHONY: all synth equiv floorplan pdn scan_swap place bench model signoff-early signoff-function check-floorplan signoff ci clean versions FORCE
 
 all: place
 
@@ -166,7 +166,19 @@ signoff-early: $(EARLY_LAYOUT)
 signoff: $(SYNTH_NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run $(CONFIG)
 
-ci: model equiv signoff-early bench
+# the specification's checks on the sources alone, in a folder of their own
+SIGNOFF_FUNCTION := lock,design,bench
+
+signoff-function:
+	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(EARLY_LAYOUT)
+	CHECK_DEF=$(EARLY_LAYOUT) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/check_floorplan.log 2>&1 || { grep -E '^FAIL|passed' $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	@grep -E 'passed, [0-9]+ failed' $(FLOW_DIR)/check_floorplan.log
+
+ci: model equiv signoff-early check-floorplan bench signoff-function
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -611,7 +611,9 @@ Scan and clock gating
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
 200 MHz and every clock gate is open. ``scan_in[k]`` shifts into chain k
 and appears at ``scan_out[k]`` after as many cycles as the chain has flops.
-Chains 0 to 2 x LANES - 1 are lane chains (two a lane, chain 2n and 2n+1 in
-lane n), chains 2 x LANES and 2 x LANES + 1 cover the shared logic on
-``clk_main``, and chain 2 x LANES + 2 the ``clk_fabric`` logic. In
+Chains are stitched by placement. Chains 2n and 2n+1 take the
+``clk_main`` flops placed in lane n's column, chains 2 x LANES and
+2 x LANES + 1 the ``clk_main`` flops of the middle column, and chain
+2 x LANES + 2 every ``clk_fabric`` flop. Which flops form a chain, and so
+its length, follows the layout; the lengths are recorded with each layout. In
 functional use ``scan_en`` and ``test_mode`` are held at 0.

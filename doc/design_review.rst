@@ -1,0 +1,142 @@
+Kazbek-ED design review
+=======================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: traffic, limits and errors, mode changes, and the budgets. The
+table keeps every fault that was shown with a failing case, the fix that
+the plan took, and the test or run that covers it. Bench runs are named by
+their plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``rst_main_n`` alone, the main logic was in reset two cycles
+       after the pin while ``s_axis_tready`` fell 3 to 4 fabric cycles
+       later, so beats were taken into logic in reset and lost. The
+       unreset parser then took a middle beat of a table load as a header,
+       and an open outbound packet ran into the next one. A fabric reset
+       alone failed the same way the other way round.
+     - blocks function
+     - The fabric port sees ``rst_main_n`` through its own synchronizer and
+       closes ``s_axis_tready`` before the main core reset, which asserts
+       16 cycles after main's synchronizer. Either reset resets both FIFOs
+       and the framing on both sides. A cut inbound packet is dropped to
+       its ``tlast``; a cut outbound packet ends with an aborted beat.
+     - ``reset_main``, ``reset_fabric``, ``reset_min``
+   * - R2
+     - No path cleared a bin. Gate simulation starts memories at all ones,
+       so a first dwell of 5 errors wrote 4, and a second sweep set added
+       to the first set's counts.
+     - blocks sign-off
+     - The first counted dwell of a bin in a sweep set writes the dwell
+       count alone, with bit 63 cleared.
+     - ``memory_start``; gate-level runs of sign-off from all ones and
+       random starts
+   * - R3
+     - A loss of sync was seen only after the dwell that it spoiled had
+       been written, so out-of-sync words added about 108 false errors to a
+       bin that should hold none.
+     - corrupts data
+     - A word counts only when the lane is locked, ready and the word is
+       not bad (9 or more errors), all known at the same pipeline stage as
+       the dwell sum. A dwell with any word not compared is not written,
+       and its point is dwelled again after the lane locks.
+     - ``sync_loss``
+   * - R4
+     - The overflow change did not fit its cell limit: 80 gates and a flop
+       in each of 8 lanes is 648 cells against 250, and a bit 63 written as
+       a constant lets synthesis remove the flops the change needs.
+     - blocks the change's sign-off
+     - Bit 63 is a live bit in the base: read, registered and written back
+       on every add. The change then adds about ten cells a lane and the
+       fit's skip.
+     - Trial change on the first routed base (not run yet); count of the
+       bit-63 flops in the base netlist
+   * - R5
+     - A read packet naming a lane that does not exist passed every stop
+       unanswered, a range past the end wrapped, and a count of 0 left no
+       beat for ``tlast``.
+     - blocks function
+     - The parser checks lane, target, count (1 to 128) and range and
+       answers a bad request with one error beat. The end stops answer any
+       request that reaches them.
+     - ``bad_requests``
+   * - R6
+     - A bin read and a bin write met on one single-port bank when the read
+       was issued at the dwell's start, and lane-bus reads that shared the
+       accumulator's read register corrupted the add.
+     - blocks function
+     - The read is issued three cycles before the write, so with dwells of
+       4 or more the banks never see two accumulator requests in a cycle
+       and a bin is always written before its next read. Lane-bus reads
+       take free bank cycles and have their own read register. The bank
+       wrapper asserts one request a cycle.
+     - ``bank_share``
+   * - R7
+     - Responses from two lanes met in one response register when a request
+       to lane 1 followed one to lane 0 by two cycles.
+     - blocks function
+     - One transfer (a read packet, or one lane of a fit) holds the lane bus
+       at a time, and the next is granted after its last response. Each
+       stop answers in order and asserts that it never loads an occupied
+       response register.
+     - ``fit_bus``
+   * - R8
+     - Reloading the PRBS state every cycle until the detector reported a
+       match left the state seeded from a word that was never compared,
+       which added about 9,200 false errors after 0.74% of locks on PRBS31.
+     - wrong results
+     - The state is seeded once and runs free; the lane locks only after
+       four predicted words match.
+     - ``hunt``
+   * - R9
+     - A 48-bit compared-bit counter wraps after 2,649 s at 106.25 Gb/s,
+       so a one-hour run reported a BER 3.8 times too high.
+     - minor
+     - Compared-bit counters are 64 bits and are read from one snapshot
+       with the error counters.
+     - ``long_count``
+   * - R10
+     - The outline counted halos of edge macros that lie outside the core,
+       so a 460 x 92 um outline gave 59%, not 62%.
+     - minor
+     - Only halo area inside the core is counted.
+     - The floorplan check in CI, on the placed design
+   * - S1
+     - A dead lane with constant data locked: 31 zero seed bits predict
+       all-zero words, which match.
+     - wrong results
+     - A seed whose bits are all zero after removing the inversion is never
+       taken, so the lane stays in ``HUNT``.
+     - ``dead_lane``
+   * - S2
+     - With several dwells a point in the first pass, each dwell replaced
+       the bin, so only the last dwell was kept.
+     - wrong results
+     - Only the first counted dwell of a bin in a sweep set replaces it;
+       every later one adds, repeats in the first pass included.
+     - ``dead_lane``, ``bank_share``
+   * - S3
+     - Bins with no errors entered the Q fit at the table's end value and
+       moved the contour by a whole step; a closed column had no defined
+       result.
+     - wrong results
+     - Only bins with at least one error and a BER below 0.5 are fitted.
+       With fewer than two, or a zero slope, the contour word is 0 (no
+       crossing, valid bit clear).
+     - ``dead_lane``, ``workload``
+   * - S4
+     - The first packet after a reset was dropped whole, because beats were
+       dropped up to the next ``tlast`` after any reset.
+     - blocks function
+     - The fabric port keeps its inbound packet-open flag through a main
+       reset and drops beats only when it was set. A fabric reset resets
+       the stream source as well, so the next beat is a header.
+     - ``reset_main``, ``reset_fabric``, ``reset_min``
