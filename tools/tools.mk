@@ -22,3 +22,6 @@ run_elaboration = poppy elab $(1) > $(2) 2>&1
 run_equivalence = cp tools/equiv.yaml $(1)/job.yaml && cd $(1) && eqcheck --config job.yaml > run.log 2>&1
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# the router on a script that reads a layout and writes files of its own: $(call run_layout_script,SCRIPT,LOG)
+run_layout_script = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null
