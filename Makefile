@@ -147,6 +147,70 @@ $(BENCH_DIR)/passed: $(STAMPS)/bench.sha | $(BENCH_DIR)
 
 bench: $(BENCH_DIR)/passed
 
+# cell models for simulations of a netlist, from the functions of the kit's Liberty files
+CELL_LIBERTY_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+CELL_DIR := $(BUILD)/cells
+CELL_MODELS := $(CELL_DIR)/asap7_cells.sv
+MACRO_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
+
+$(STAMPS)/cells.sha: FORCE
+	$(call stamp,scripts/cell_models.tcl,CELL_LIBERTY_DIR=$(CELL_LIBERTY_DIR))
+
+$(CELL_DIR):
+	@mkdir -p $@
+
+$(CELL_MODELS): $(STAMPS)/cells.sha | $(CELL_DIR)
+	CELL_LIBERTY_DIR=$(CELL_LIBERTY_DIR) CELL_MODELS=$@ yosys -q -c scripts/cell_models.tcl > $(CELL_DIR)/cells.log 2>&1
+
+# scan flush: every chain of the layout's netlist shifted at 200 MHz and checked against its stitched length
+SCAN_LAYOUT ?= $(FLOW_DIR)/$(lastword $(STAGES)).odb
+SCAN_DIR := $(BUILD)/scan_flush
+
+$(STAMPS)/scan_flush.sha: $(SCAN_LAYOUT) $(CELL_MODELS) FORCE
+	$(call stamp,$(SCAN_LAYOUT) $(CELL_MODELS) $(MACRO_MODELS) scripts/write_scan_netlist.tcl tests/scan_flush_tb.sv tools/tools.mk,SEED=$(SEED))
+
+$(SCAN_DIR)/passed: $(STAMPS)/scan_flush.sha
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $@
+	SCAN_LAYOUT=$(SCAN_LAYOUT) SCAN_NETLIST=$(SCAN_DIR)/netlist.v SCAN_CHAINS=$(SCAN_DIR)/chains.txt \
+	  $(call run_layout_script,scripts/write_scan_netlist.tcl,$(SCAN_DIR)/netlist.log)
+	@printf '%s\n' --timescale 1ns/1ps $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(SCAN_DIR)/netlist.v tests/scan_flush_tb.sv > $(SCAN_DIR)/files.f
+	$(call run_simulation,$(SCAN_DIR)/files.f,scan_flush_tb,$(SEED),+chains=$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/run.log) \
+	  || { grep -E '^chain|passed, [0-9]+ failed|ERROR' $(SCAN_DIR)/run.log; exit 1; }
+	@grep -E '^chain|passed, [0-9]+ failed' $(SCAN_DIR)/run.log
+	@touch $@
+
+scan-flush: $(SCAN_DIR)/passed
+
+# unknown outputs after the shortest resets, on the RTL (or a copy of rtl/ named by RESET_RTL) and the synthesized netlist
+RESET_RTL ?= rtl
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_DIR := $(BUILD)/reset_x
+RESET_SOURCES = $(patsubst rtl/%,$(RESET_RTL)/%,$(RTL_FILES))
+
+$(STAMPS)/reset_x.sha: $(RESET_NETLIST) $(CELL_MODELS) FORCE
+	$(call stamp,$(RESET_SOURCES) $(RESET_NETLIST) $(CELL_MODELS) tests/reset_x_tb.sv tools/tools.mk,SEED=$(SEED))
+
+$(RESET_DIR)/passed: $(STAMPS)/reset_x.sha
+	@mkdir -p $(RESET_DIR)
+	@rm -f $@
+	@printf '%s\n' --timescale 1ns/1ps $(CELL_MODELS) $(RESET_SOURCES) tests/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	@printf '%s\n' --timescale 1ns/1ps $(CELL_MODELS) $(MACRO_MODELS) $(RESET_NETLIST) \
+	  tests/reset_x_tb.sv > $(RESET_DIR)/netlist.f
+	@run=0; failed=0; for view in rtl $(if $(RESET_NETLIST),netlist); do \
+	  run=$$((run + 1)); log=$(RESET_DIR)/$$view.log; \
+	  if $(call run_simulation,$(RESET_DIR)/$$view.f,reset_x_tb,$(SEED),,$$log); then echo "reset-x $$view: passed"; \
+	  else echo "reset-x $$view: failed, see $$log"; grep -E 'ERROR|error:' $$log | head -n 5; failed=$$((failed + 1)); fi; \
+	  grep -E '^(resets released|[a-z_]+: |[0-9]+ passed)' $$log | sed 's/^/  /'; \
+	done; \
+	echo "$$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
+	@touch $@
+
+reset-x: $(RESET_DIR)/passed
+
+.PHONY: scan-flush reset-x
+
 # reference model, compiled on its own through the simulator with the package that it imports
 $(STAMPS)/model.sha: FORCE
 	$(call stamp,rtl/kazbek_pkg.sv $(MODEL) tools/tools.mk,)
