@@ -583,8 +583,12 @@ each stay low for at least 16 ``clk_main`` cycles and 8 ``clk_fabric``
 cycles (10.84 ns at the nominal clocks), with both clocks running.
 
 * **Main reset alone.** ``s_axis_tready`` falls within 4 fabric cycles of
-  ``rst_main_n`` falling, before any main logic enters reset. Every
-  register of the main domain then takes its reset value: configuration,
+  ``rst_main_n`` falling, before any main logic enters reset. The main
+  logic enters reset about 20 cycles (at most 24) after the pin falls and
+  leaves it as long after the pin rises. So after power-up the phase and
+  threshold outputs are unknown until then, even after a reset of the
+  minimum length has ended. Every register of the main domain takes its
+  reset value: configuration,
   counters, snapshots, timestamp, lock state, sweep and fit. The phase and
   threshold outputs go to 0. Memory contents (bins, contours, Q table) are
   kept. Packets inside the block are lost. If an inbound packet was cut,
