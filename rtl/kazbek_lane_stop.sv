@@ -165,8 +165,12 @@ module kazbek_lane_stop
   logic       push;
   logic       issue;
 
+  // The east end stop also answers requests for lanes beyond it, so none is
+  // lost; nothing lies beyond the west end, lane 0.
+  localparam bit EAST_END = END && (LANE != 0);
+
   assign push = request_out.valid && !request_out.broadcast
-             && ((request_out.lane == 4'(LANE)) || END);
+             && ((request_out.lane == 4'(LANE)) || (EAST_END && (request_out.lane > 4'(LANE))));
 
   for (genvar slot = 0; slot < STOP_DEPTH; slot++) begin : g_entry
     logic   entry_load;
