@@ -10,8 +10,23 @@ module fakeram7_128x64 (
 );
 
   logic [63:0] mem [128];
+  string       instance_name;
+  int          seen_epoch = 0;
 
-  always_ff @(posedge clk) begin
+  // The testbench can ask for a refill through fakeram_trace_pkg; a write in
+  // the same cycle still lands because its update comes last.
+  always @(posedge clk) begin
+    if (instance_name.len() == 0) begin
+      instance_name = $sformatf("%m");
+    end
+    if (seen_epoch != fakeram_trace_pkg::fill_epoch) begin
+      seen_epoch = fakeram_trace_pkg::fill_epoch;
+      for (int i = 0; i < 128; i++) begin
+        mem[i] <= 64'(fakeram_trace_pkg::fill_word(fakeram_trace_pkg::name_hash(instance_name), i));
+      end
+      fakeram_trace_pkg::fills_done++;
+    end
+
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
