@@ -2,10 +2,14 @@
 include = "signoff/kazbek_ed.limits.toml"
 design = "design.json"
 
+# the layout's folder; a trial elsewhere is judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/kazbek_ed.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/finish.def"
+gds = "$layout/finish.gds"
 
 [[mode]]
 name = "func"
@@ -40,3 +44,16 @@ scheme = "reset"
 from = ["rst_main_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in both clock domains"
+
+# the macro models stand for the kit's SRAMs and are not part of the design
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "simulation model of a kit SRAM macro, with the bench's write trace"
+
+[[mutants.keep]]
+module = "fakeram7_128x64"
+reason = "simulation model of a kit SRAM macro"
+
+[[mutants.keep]]
+module = "fakeram7_256x32"
+reason = "simulation model of a kit SRAM macro"
