@@ -250,6 +250,12 @@ package kazbek_model_pkg;
     logic [31:0] q_table [256];
     bit          q_known [256];
 
+    // lock and sweep-done bits where the packets so far decide them
+    bit          locked_known [MODEL_LANES];
+    bit          locked [MODEL_LANES];
+    bit          done_known [MODEL_LANES];
+    bit          done [MODEL_LANES];
+
     bit sweep_active;
     bit fit_active;
     bit fit_done;
@@ -286,10 +292,32 @@ package kazbek_model_pkg;
         lane_control[lane] = LANE_CONTROL_RESET;
         lane_mask[lane] = '1;
         swept_lane[lane] = 0;
+        locked_known[lane] = 1;
+        locked[lane] = 0;
+        done_known[lane] = 1;
+        done[lane] = 0;
       end
       sweep_active = 0;
       fit_active = 0;
       fit_done = 0;
+    endfunction
+
+    // lock state that the testbench has made sure of, until it forgets it
+    function void assume_locked(logic [MODEL_LANES-1:0] lanes, bit value);
+      foreach (locked[lane]) begin
+        if (lanes[lane]) begin
+          locked_known[lane] = 1;
+          locked[lane] = value;
+        end
+      end
+    endfunction
+
+    function void forget_locks(logic [MODEL_LANES-1:0] lanes);
+      foreach (locked[lane]) begin
+        if (lanes[lane] && lane_control[lane][0]) begin
+          locked_known[lane] = 0;
+        end
+      end
     endfunction
 
     function void forget_memories();
@@ -320,6 +348,8 @@ package kazbek_model_pkg;
         swept_lane[lane] = lane_control[lane][0];
         swept_mask[lane] = lane_mask[lane];
         swept_profile[lane] = profile[lane];
+        done_known[lane] = !swept_lane[lane];
+        done[lane] = !swept_lane[lane];
       end
       sweep_active = 1;
     endfunction
@@ -330,6 +360,8 @@ package kazbek_model_pkg;
       dwells = timing_passes(swept_timing) * timing_repeats(swept_timing);
       foreach (swept_lane[lane]) begin
         if (swept_lane[lane]) begin
+          done_known[lane] = 1;
+          done[lane] = 1;
           for (int point = 0; point < GRID_POINTS; point++) begin
             bin_words[lane][point] = bin_after(lane, point, dwells);
             bin_known[lane][point] = 1;
@@ -471,6 +503,10 @@ package kazbek_model_pkg;
           if (address == 0) begin
             word[1] = lane_control[lane][0];
             care = 64'hffff_ffff_fe00_fff2;
+            word[0] = locked[lane];
+            care[0] = locked_known[lane];
+            word[3] = done[lane];
+            care[3] = done_known[lane];
           end else begin
             care = '0;
           end
@@ -488,6 +524,12 @@ package kazbek_model_pkg;
             0: begin
               word[27:24] = 4'(MODEL_LANES);
               care = 64'hffff_ffff_fff8_0000;
+              for (int lane = 0; lane < MODEL_LANES; lane++) begin
+                word[lane] = locked[lane];
+                care[lane] = locked_known[lane];
+                word[8 + lane] = done[lane];
+                care[8 + lane] = done_known[lane];
+              end
               if (!fit_active) begin
                 word[18] = fit_done;
                 care[18:17] = 2'b11;
@@ -544,6 +586,11 @@ package kazbek_model_pkg;
                   return error_answer(head, ERR_REGISTER);
                 end
                 lane_control[lane] = data[4:0];
+                locked_known[lane] = !data[0];
+                locked[lane] = 0;
+                if (sweep_active && swept_lane[lane]) begin
+                  done_known[lane] = 0;
+                end
               end
               1: lane_mask[lane][63:0] = data;
               2: lane_mask[lane][71:64] = data[7:0];
@@ -595,7 +642,14 @@ package kazbek_model_pkg;
             return error_answer(head, ERR_LENGTH);
           end
           case (address)
-            CMD_SNAPSHOT, CMD_CLEAR_COUNTERS, CMD_STOP_SWEEP, CMD_RESYNC: ;
+            CMD_SNAPSHOT, CMD_CLEAR_COUNTERS, CMD_STOP_SWEEP: ;
+            CMD_RESYNC: begin
+              foreach (lane_control[lane]) begin
+                if (lane_control[lane][0]) begin
+                  locked_known[lane] = 0;
+                end
+              end
+            end
             CMD_START_SWEEP: begin
               if (sweep_active || fit_active) begin
                 return error_answer(head, ERR_BUSY);

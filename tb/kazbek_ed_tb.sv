@@ -176,6 +176,7 @@ module kazbek_ed_tb;
   int          phy_lag [LANES];
   int          phy_profile [LANES];
   int          phy_ready_low [LANES];
+  int          phy_ready_errors [LANES];
   logic [71:0] phy_main_flips [LANES];
   int          phy_jump [LANES];
   logic [12:0] setting_history [LANES][8];
@@ -210,6 +211,7 @@ module kazbek_ed_tb;
       phy_lag[lane] = 0;
       phy_profile[lane] = EYE_NORMAL;
       phy_ready_low[lane] = 0;
+      phy_ready_errors[lane] = 0;
       phy_main_flips[lane] = '0;
       phy_jump[lane] = 0;
       last_setting[lane] = '0;
@@ -342,7 +344,12 @@ module kazbek_ed_tb;
       main_word = (phy_dead[lane] == 2) ? '1 : '0;
       eye_word = main_word;
     end
-    if (!ready) begin
+    // A word with ready low is random, or the reference with a few errors
+    // when the test asks for one that would not be a bad word.
+    if (!ready && phy_ready_errors[lane] > 0) begin
+      main_word = reference ^ random_flips(phy_ready_errors[lane]);
+      phy_ready_errors[lane] = 0;
+    end else if (!ready) begin
       main_word = random_word();
       eye_word = random_word();
     end
@@ -511,6 +518,11 @@ module kazbek_ed_tb;
           s_axis_tlast = (tx_index == tx_current.beats.size() - 1);
         end
       end
+    end
+    // AXI4-Stream leaves data and last free while valid is low
+    if (!s_axis_tvalid) begin
+      s_axis_tdata = {$urandom, $urandom};
+      s_axis_tlast = 1'($urandom);
     end
     take_pending = s_axis_tvalid && (s_axis_tready === 1'b1);
 
@@ -746,14 +758,23 @@ module kazbek_ed_tb;
     void'(send(beats));
   endfunction
 
-  function automatic void set_lane(int lane, bit enable, int code, bit invert);
-    // a shorter pattern must not start from an all-zero state
-    if ((phy_state[lane] & ((31'd1 << prbs_length(code)) - 31'd1)) == 0) begin
-      phy_state[lane][0] = 1'b1;
+  // LANE_CONTROL as written, the PHY following a valid pattern code
+  function automatic void write_control(int lane, logic [63:0] data);
+    int code;
+    code = int'(data[3:1]);
+    if (code <= 4) begin
+      // a shorter pattern must not start from an all-zero state
+      if ((phy_state[lane] & ((31'd1 << prbs_length(code)) - 31'd1)) == 0) begin
+        phy_state[lane][0] = 1'b1;
+      end
+      phy_code[lane] = code;
+      phy_invert[lane] = data[4];
     end
-    phy_code[lane] = code;
-    phy_invert[lane] = invert;
-    void'(write_config(3, lane, 0, {59'h0, invert, 3'(code), enable}));
+    void'(write_config(3, lane, 0, data));
+  endfunction
+
+  function automatic void set_lane(int lane, bit enable, int code, bit invert);
+    write_control(lane, {59'h0, invert, 3'(code), enable});
   endfunction
 
   task automatic check_reset_values();
@@ -792,6 +813,21 @@ module kazbek_ed_tb;
 
   task automatic global_state(output logic [63:0] state);
     read_one(4, 0, 0, state);
+  endtask
+
+  // GLOBAL_STATE and LANE_STATE with the lock state of some lanes taken as known
+  task automatic check_locks(logic [7:0] lanes, bit value);
+    logic [63:0] state;
+    wait_idle();
+    model.assume_locked(lanes, value);
+    global_state(state);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        void'(read_request(2, lane, 0, 1));
+      end
+    end
+    wait_idle();
+    model.forget_locks(lanes);
   endtask
 
   task automatic wait_locked(logic [7:0] lanes);

@@ -104,7 +104,7 @@
       phy_lag[lane] = lane % 3;
     end
     enable_lanes(lanes);
-    wait_idle();
+    check_locks(lanes, 1);
     snapshot();
     keep_snapshot();
 
@@ -344,6 +344,64 @@
     faulty(beats);
   endfunction
 
+  // random configuration of every lane, read back, then its effect on the counters
+  task automatic test_lane_config();
+    logic [7:0]  enabled;
+    logic [63:0] control;
+    longint      cycles;
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(write_config(3, lane, 1, {$urandom, $urandom}));
+        void'(write_config(3, lane, 2, {$urandom, $urandom}));
+        control = {$urandom, $urandom};
+        control[3:1] = chance(10) ? 3'(5 + $urandom % 3) : 3'($urandom % 5);
+        write_control(lane, control);
+        void'(read_request(3, lane, 0, 4));
+        void'(read_request(2, lane, 0, 1));
+      end
+      wait_idle();
+    end
+
+    // The third round's masks stay; every lane runs.
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_lane(lane, 1, int'(model.lane_control[lane][3:1]), model.lane_control[lane][4]);
+    end
+    wait_locked(8'hff);
+    check_locks(8'hff, 1);
+    void'(command(CMD_CLEAR_COUNTERS));
+    wait_main(50);
+    snapshot();
+    keep_snapshot();
+    wait_main(150);
+    snapshot();
+    cycles = snap_time - first_time;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint bits;
+      longint per_word;
+      bits = popcount72(model.lane_mask[lane]);
+      per_word = eye_errors(phy_profile[lane], lane, int'(last_setting[lane][12:7]), int'(last_setting[lane][6:0]),
+                            model.lane_mask[lane]);
+      if (counter_delta(lane, 0) != 0 || counter_delta(lane, 1) != bits * cycles || counter_delta(lane, 3) != bits * cycles
+          || counter_delta(lane, 2) != per_word * cycles) begin
+        fail($sformatf("lane %0d, mask %h: over %0d cycles link errors +%0d, link bits +%0d, eye errors +%0d, eye bits +%0d",
+                       lane, model.lane_mask[lane], cycles, counter_delta(lane, 0), counter_delta(lane, 1),
+                       counter_delta(lane, 2), counter_delta(lane, 3)));
+      end
+    end
+
+    // a disabled lane reads unlocked, the others stay locked
+    enabled = 8'hff;
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_lane(lane, 0, phy_code[lane], phy_invert[lane]);
+      enabled[lane] = 1'b0;
+      check_locks(enabled, 1);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      void'(write_config(3, lane, 1, '1));
+      void'(write_config(3, lane, 2, '1));
+    end
+  endtask
+
   task automatic test_packets();
     logic [7:0] lanes;
     logic [63:0] beats[$];
@@ -439,6 +497,7 @@
     faulty(beats);
     check_reset_values();
     wait_idle();
+    test_lane_config();
 
     // busy
     enable_lanes(lanes);
@@ -468,7 +527,7 @@
     logic [7:0] lanes;
     int         settings [4][4];
     logic [63:0] state;
-    lanes = 8'h21;
+    lanes = 8'hff;
     settings = '{'{5, 1, 2, 1}, '{2, 0, 0, 2}, '{9, 2, 1, 1}, '{4, 2, 3, 0}};
     power_up();
     gap_percent = 10;
@@ -498,8 +557,9 @@
       end while (state[16]);
       model.finish_sweep();
       track_points = 0;
-      check_points(0, timing_passes(model.swept_timing), 1);
-      check_points(5, timing_passes(model.swept_timing), 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        check_points(lane, timing_passes(model.swept_timing), 1);
+      end
       read_all(0, lanes);
     end
   endtask
@@ -558,21 +618,22 @@
 
 
   task automatic test_hunt();
-    int          codes [LANES];
     bit          inverts [LANES];
     longint      errors [LANES];
     logic [63:0] word;
-    codes = '{0, 1, 2, 3, 4, 0, 2, 4};
     inverts = '{0, 0, 1, 1, 1, 1, 0, 0};
     power_up();
     gap_percent = 10;
     ready_percent = 90;
-    for (int lane = 0; lane < LANES; lane++) begin
-      set_lane(lane, 1, codes[lane], inverts[lane]);
-    end
-    wait_locked(8'hff);
     for (int trial = 0; trial < 7; trial++) begin
       longint start;
+
+      // every lane runs every pattern over the trials
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_lane(lane, 1, (lane + trial) % 5, inverts[(lane + 3 * trial) % LANES]);
+      end
+      wait_locked(8'hff);
+      check_locks(8'hff, 1);
       void'(command(CMD_CLEAR_COUNTERS));
       wait_idle();
 
@@ -611,6 +672,40 @@
       snapshot();
       check_link_errors(8'hff, errors);
       void'(check_bit_counts(8'hff));
+    end
+
+    // one word with ready low and a few errors: never compared, and the lane hunts again
+    wait_locked(8'hff);
+    snapshot();
+    keep_snapshot();
+    @(negedge clk_main);
+    for (int lane = 0; lane < LANES; lane++) begin
+      phy_ready_low[lane] = 1;
+      phy_ready_errors[lane] = 1 + $urandom % 8;
+      errors[lane] = 0;
+    end
+    wait_main(30);
+    wait_locked(8'hff);
+    for (int k = 0; k < 3; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int count;
+        count = 1 + $urandom % 8;
+        phy_main_flips[lane] = random_flips(count);
+        errors[lane] += count;
+      end
+      wait_main(3);
+    end
+    wait_main(20);
+    snapshot();
+    check_link_errors(8'hff, errors);
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint cycles;
+      cycles = snap_time - first_time;
+      if (counter_delta(lane, 1) != counter_delta(lane, 3) || counter_delta(lane, 1) % 72 != 0
+          || counter_delta(lane, 1) > 72 * (cycles - 6)) begin
+        fail($sformatf("lane %0d: a ready-low word left link bits +%0d, eye bits +%0d over %0d cycles", lane,
+                       counter_delta(lane, 1), counter_delta(lane, 3), cycles));
+      end
     end
 
     // nine errors make a bad word: not counted, and the lane hunts again
@@ -703,6 +798,8 @@
     set_lane(6, 1, 4, 0);
     set_lane(7, 1, 2, 1);
     wait_locked(live);
+    check_locks(live, 1);
+    check_locks(~live, 0);
     void'(command(CMD_CLEAR_COUNTERS));
     wait_main(300);
     snapshot();
