@@ -50,9 +50,10 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth equiv floorplan pdn scan_swap place bench model signoff-early signoff-function check-floorplan signoff ci clean versions FORCE
+.PHONY: all synth equiv floorplan pdn scan_swap place cts route finish gds picture clock-report bench model \
+  signoff-early signoff-function signoff-timing signoff-layout check-floorplan signoff ci clean versions FORCE
 
-all: place
+all: gds
 
 # synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/kazbek_ed.v
@@ -91,7 +92,7 @@ equiv: $(SYNTH_DIR)/equivalent
 
 # layout stages, in order: each reads the last one's database (the first reads the netlist) and writes
 # build/flow/STAGE.odb and build/flow/STAGE.def
-STAGES := floorplan pdn scan_swap place
+STAGES := floorplan pdn scan_swap place cts route finish
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*)
 
 define layout_stage
@@ -221,20 +222,53 @@ $(BENCH_DIR)/model.log: $(STAMPS)/model.sha | $(BENCH_DIR)
 
 model: $(BENCH_DIR)/model.log
 
-# sign-off
-EARLY_LAYOUT := $(FLOW_DIR)/$(lastword $(STAGES)).def
+# layout views of the routed design: the GDS with the kit's cells, a picture, and the clock figures of each mode
+PYTHON_EXE ?= python3
+FINAL_LAYOUT := $(FLOW_DIR)/finish.def
+
+$(FLOW_DIR)/finish.gds: $(FINAL_LAYOUT) scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(FINAL_LAYOUT) $@ > $(FLOW_DIR)/stream_gds.log 2>&1 || { tail -n 3 $(FLOW_DIR)/stream_gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/finish.gds
+
+$(FLOW_DIR)/finish.png: $(FINAL_LAYOUT) scripts/layout_picture.tcl
+	LAYOUT_DEF=$(FINAL_LAYOUT) LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+picture: $(FLOW_DIR)/finish.png
+
+$(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl $(CONSTRAINTS)
+	for mode in func shift; do \
+	  CLOCK_DEF=$(FINAL_LAYOUT) SDC_FILE=constraints/$$mode.sdc openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    scripts/clock_report.tcl > $(FLOW_DIR)/clocks_$$mode.log 2>&1 || exit 1; \
+	done
+	grep -h -A 13 '^mode ' $(FLOW_DIR)/clocks_func.log $(FLOW_DIR)/clocks_shift.log > $@
+	@cat $@
+
+clock-report: $(FLOW_DIR)/clocks.txt
+
+# sign-off; the configuration finds the layout under $(FLOW_DIR)
+EARLY_LAYOUT := $(FLOW_DIR)/place.def
 
 signoff-early: $(EARLY_LAYOUT)
 	signoff run $(CONFIG) --early $(EARLY_LAYOUT)
 
-signoff: $(SYNTH_NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	signoff run $(CONFIG)
+signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
+	signoff run $(CONFIG) -D layout=$(FLOW_DIR)
+
+# timing and layout checks of the routed design, each in a folder of its own
+signoff-timing: $(FINAL_LAYOUT)
+	signoff run $(CONFIG) -D layout=$(FLOW_DIR) --only slack,electrical,clocks --out $(FLOW_DIR)/signoff_timing
+
+signoff-layout: $(FINAL_LAYOUT)
+	signoff run $(CONFIG) -D layout=$(FLOW_DIR) --only placement,macros,grid,routing,antenna --out $(FLOW_DIR)/signoff_layout
 
 # the specification's checks on the sources alone, in a folder of their own
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
+SIGNOFF_JOBS ?= 6
 
 signoff-function:
-	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(EARLY_LAYOUT)
@@ -250,3 +284,5 @@ versions:
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BENCH_DIR)
 	rm -f $(foreach stage,$(STAGES),$(FLOW_DIR)/$(stage).odb $(FLOW_DIR)/$(stage).def $(FLOW_DIR)/$(stage).log)
+	rm -f $(FLOW_DIR)/finish.gds $(FLOW_DIR)/finish.png $(FLOW_DIR)/clocks.txt
+
