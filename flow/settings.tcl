@@ -1,4 +1,4 @@
-# Stages floorplan, pdn, scan_swap, place: each reads $FLOW_IN (netlist, then the last .odb) and writes $FLOW_OUT.odb and .def
+# Stages floorplan, pdn, scan_swap, place, cts, route, finish: each reads $FLOW_IN (netlist, then the last .odb) and writes $FLOW_OUT.odb and .def
 
 proc flow_env {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -71,3 +71,31 @@ set scan_strip_width 5.0
 set place_density 0.68
 set place_seed [flow_env FLOW_SEED 1]
 set place_repair_timing 1
+
+# clock tree
+# Trees are built and repaired with the slow and the fast views, the fast one for hold.
+set hold_corner FF
+set timing_corners [list $lib_corner $hold_corner]
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+# The kit's clock-pin limit is 60 ps at the typical corner. Routed leaves came out up to 15 ps
+# slower than the tree's estimate, so it aims lower, at the slow corner.
+set clock_max_slew 45.0
+set clock_max_skew 25.0
+set macro_clock_pin clk
+
+# repair behind the tree
+set setup_margin 10.0
+set hold_margin 10.0
+
+# routing
+# Extracted wires took 25 to 30 ps more than the global routes on the paths into the SRAMs.
+set route_setup_margin 30.0
+# Detailed routing starts only from global routes with timing this close to met.
+set route_setup_floor -15.0
+set route_hold_floor -5.0
+
+# finish
+# The rows mix three threshold flavours, each with fill of its own.
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -32,3 +32,11 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0.099 (placer density)
      - \-
      - 30,095
+   * - `First route <route_first.rst>`_
+     - routed, filled, GDS
+     - +37.5 (extracted), +42.9 (sign-off)
+     - 0
+     - +5.7 at FF (extracted and sign-off)
+     - 0 (global route)
+     - 0
+     - 31,209

@@ -1,0 +1,133 @@
+# Clock trees, SRAM clocks on the register tree, repair at the slow and fast corners
+source [file join [file dirname [info script]] settings.tcl]
+set stage_corners $timing_corners
+source $flow_dir/setup.tcl
+
+set block [ord::get_db_block]
+
+# a buffer at every port, placed before the tree so that repair sees it
+buffer_ports -inputs -outputs
+detailed_placement
+
+# The builder would put the SRAMs on a macro tree of their own, clocked well
+# ahead of the flops, so their clock pins are taken off before the tree is
+# built and hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm $macro_clock_pin]
+    lappend macro_clocks $pin [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# trees
+set clock_tree_options {}
+if {[file exists $hook_dir/cts.tcl]} {
+  source $hook_dir/cts.tcl
+}
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
+
+# Leaf nets of a clock net through buffers alone, so gated branches are left out
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend leaves {*}[leaf_nets [$output getNet]]
+      }
+    } elseif {[string match SDF* $master]} {
+      set drives_register 1
+    }
+  }
+  if {$drives_register} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+
+# Each SRAM gets a leaf buffer of its own, fed from the net that feeds the
+# nearest leaf buffer, so it sits at the depth of the flops without loading their leaf.
+set leaves [dict create]
+set dbu [$block getDbUnitsPerMicron]
+foreach {pin root} $macro_clocks {
+  if {![dict exists $leaves $root]} {
+    dict set leaves $root [leaf_nets [$block findNet $root]]
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach net [dict get $leaves $root] {
+    lassign [driver_place $net] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  $pin connect [[$leaf_buffer findITerm A] getNet]
+  set macro_name [[$pin getInst] getName]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $macro_name/$macro_clock_pin] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name clkbuf_macro -net_name clknet_macro
+  utl::report [format "%-60s beside %s" $macro_name [$leaf_buffer getName]]
+}
+detailed_placement
+
+# port budgets now count from the tree
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+hold_constraints
+estimate_parasitics -placement
+report_clock_skew -scenes $lib_corner
+report_clock_skew -scenes $hold_corner
+report_clock_latency -scenes $lib_corner
+report_clock_latency -scenes $hold_corner
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+# timing with the tree
+estimate_parasitics -placement
+report_design_area
+foreach corner $stage_corners {
+  utl::report "corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 2 -format full_clock_expanded
+report_checks -path_delay min -scenes $hold_corner -group_path_count 2 -format full_clock_expanded
+report_clock_skew -scenes $lib_corner
+report_clock_skew -scenes $hold_corner
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_stage
