@@ -93,7 +93,7 @@ equiv: $(SYNTH_DIR)/equivalent
 # layout stages, in order: each reads the last one's database (the first reads the netlist) and writes
 # build/flow/STAGE.odb and build/flow/STAGE.def
 STAGES := floorplan pdn scan_swap place cts route finish
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard tools/hooks/*)
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/eco.tcl tools/hooks/eco.tcl,$(wildcard flow/*.tcl) $(wildcard tools/hooks/*))
 
 define layout_stage
 $(STAMPS)/$(1).sha: $(2) FORCE
@@ -286,3 +286,82 @@ clean:
 	rm -f $(foreach stage,$(STAGES),$(FLOW_DIR)/$(stage).odb $(FLOW_DIR)/$(stage).def $(FLOW_DIR)/$(stage).log)
 	rm -f $(FLOW_DIR)/finish.gds $(FLOW_DIR)/finish.png $(FLOW_DIR)/clocks.txt
 
+# late change: the patches of eco/ applied to a copy of the sources, its testbench and its synthesis
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PATCHES := eco/overflow.patch eco/overflow_bench.patch
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*) $(DESIGN)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(DESIGN) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+$(ECO_DIR)/bench_passed: $(ECO_SRC)/patched
+	$(file >$(ECO_DIR)/cells.sv,$(CLOCK_GATE_MODEL))
+	@printf '%s\n' $(BENCH_INCLUDES:%=+incdir+$(ECO_SRC)/%) $(if $(BENCH_TIMESCALE),--timescale $(BENCH_TIMESCALE)) \
+	  $(ECO_DIR)/cells.sv $(addprefix $(ECO_SRC)/,$(RTL_FILES) $(BENCH_FILES)) > $(ECO_DIR)/files.f
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] or [""]))' \
+	  $(ECO_SRC)/$(notdir $(DESIGN)) > $(ECO_DIR)/runs.txt
+	@run=0; failed=0; while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(ECO_DIR)/run$$run.log; \
+	  if $(call run_simulation,$(ECO_DIR)/files.f,$(BENCH_TOP),$(SEED),$$plusargs +period_ns=$(BENCH_PERIOD),$$log) \
+	    && tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "eco bench $$plusargs: passed"; \
+	  else echo "eco bench $$plusargs: failed, see $$log"; failed=$$((failed + 1)); fi; \
+	done < $(ECO_DIR)/runs.txt; \
+	echo "$$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
+	@touch $@
+
+$(ECO_SYNTH_DIR)/kazbek_ed.v: $(ECO_SRC)/patched tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@echo "synthesis of the patched sources, log in $(ECO_SYNTH_DIR)/synth.log"
+	$(call run_synthesis,$(ECO_SYNTH_DIR),constraints/func.sdc,$(addprefix $(ECO_SRC)/,$(SYNTH_SOURCES)))
+	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+
+# the base synthesized again beside it, so that both netlists come from the same script and constraints
+ECO_BASE_DIR := $(ECO_DIR)/synth_base
+
+$(ECO_BASE_DIR)/kazbek_ed.v: $(SYNTH_SOURCES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+	@mkdir -p $(ECO_BASE_DIR)
+	@echo "synthesis of the base sources, log in $(ECO_BASE_DIR)/synth.log"
+	$(call run_synthesis,$(ECO_BASE_DIR),constraints/func.sdc,$(SYNTH_SOURCES))
+	@grep -h "FLOW-040" $(ECO_BASE_DIR)/synth.log
+
+# cells of the patched netlist that the base netlist has no match for, and the reverse, over the whole netlist
+# and over the input cones of the registers whose function the change touches
+ECO_REGISTERS := 'g_lane*.u_accumulator.write_stage*' 'g_lane*.u_accumulator.sum_flag*' 'g_lane*.u_stop.overflow*' \
+  'g_lane*.u_stop.read_data?7?*' 'u_fit_engine.stage_admitted?1?*'
+
+$(ECO_DIR)/cells_changed.txt: $(ECO_BASE_DIR)/kazbek_ed.v $(ECO_SYNTH_DIR)/kazbek_ed.v scripts/compare_netlists.py
+	python3 scripts/compare_netlists.py $(ECO_BASE_DIR)/kazbek_ed.v $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_REGISTERS) > $@
+	@sed '/^$$/q' $@
+
+eco-rtl: $(ECO_DIR)/bench_passed $(ECO_DIR)/cells_changed.txt
+
+# The same change on the routed base: a target netlist with the base's scan chains, each new register behind
+# its lane's read_data[7], then flow/eco.tcl on the base database.
+ECO_BASE ?= $(FLOW_DIR)/$(lastword $(STAGES)).odb
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_NEIGHBOURS := 'g_lane[*].u_lane.u_stop.overflow$$_DFF_P_=g_lane[*].u_lane.u_stop.read_data[7]$$_DFFE_PP_'
+
+$(ECO_DIR)/target.v: $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_BASE) scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_BASE:.odb=.v) $@ $(ECO_NEIGHBOURS)
+
+$(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def &: $(ECO_DIR)/target.v $(ECO_BASE) flow/eco.tcl $(FLOW_SHARED) $(CONSTRAINTS)
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	@echo "eco, log in $(ECO_LAYOUT_DIR)/eco.log"
+	FLOW_IN=$(ECO_BASE) FLOW_OUT=$(ECO_LAYOUT_DIR)/eco ECO_NETLIST=$(ECO_DIR)/target.v FLOW_THREADS=$(THREADS) \
+	  $(call run_stage,flow/eco.tcl,$(ECO_LAYOUT_DIR)/eco.log)
+
+$(ECO_LAYOUT_DIR)/eco.gds: $(ECO_LAYOUT_DIR)/eco.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $< $@ > $(ECO_LAYOUT_DIR)/stream_gds.log 2>&1 || { tail -n 3 $(ECO_LAYOUT_DIR)/stream_gds.log; exit 1; }
+
+eco: $(ECO_LAYOUT_DIR)/eco.gds
+
+# what the change left of the base, with its equivalence to the changed RTL
+eco-frozen: $(ECO_LAYOUT_DIR)/eco.def
+	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) --only frozen,equiv --out $(ECO_DIR)/signoff_frozen
+
+.PHONY: eco-rtl eco eco-frozen
