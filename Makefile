@@ -92,7 +92,7 @@ equiv: $(SYNTH_DIR)/equivalent
 
 # layout stages, in order: each reads the last one's database (the first reads the netlist) and writes
 # build/flow/STAGE.odb and build/flow/STAGE.def
-STAGES := floorplan pdn scan_swap place cts route finish
+STAGES := floorplan pdn scan_swap place cts route route_repair finish
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/eco.tcl tools/hooks/eco.tcl,$(wildcard flow/*.tcl) $(wildcard tools/hooks/*))
 
 define layout_stage

@@ -46,7 +46,9 @@ set pin_layers {M5 M7}
 set pin_depth 0.200
 
 # routing
-set signal_layers M1-M7
+# Signals stay within M1 to M7. Router wires on M1 next to the cells' M1 pins left spacing markers that
+# neither the router's mender nor a moved cell cleared, so M1 is kept for the pins, as the platform does.
+set signal_layers M2-M7
 set clock_layers M4-M7
 
 # taps: the kit allows 30 um from a tap along each well
@@ -95,6 +97,7 @@ set route_setup_margin 30.0
 # Detailed routing starts only from global routes with timing this close to met.
 set route_setup_floor -15.0
 set route_hold_floor -5.0
+
 
 # finish
 # The rows mix three threshold flavours, each with fill of its own.

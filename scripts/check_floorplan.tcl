@@ -41,7 +41,7 @@ proc box_um {box} {
 # settings
 check settings [expr {$lanes == 8 && $aspect_ratio == 5.0 && $target_utilisation == 0.62 && $macro_halo == 2.0}] \
   "lanes $lanes, aspect $aspect_ratio, utilisation $target_utilisation, halo $macro_halo"
-check "routing layers" [expr {$signal_layers eq "M1-M7" && [regexp {^M[1-7]-M[1-7]$} $clock_layers]}] \
+check "routing layers" [expr {[regexp {^M[1-7]-M7$} $signal_layers] && [regexp {^M[1-7]-M[1-7]$} $clock_layers]}] \
   "signals $signal_layers, clocks $clock_layers"
 
 # outline

@@ -2,6 +2,9 @@
 include = "signoff/kazbek_ed.limits.toml"
 design = "design.json"
 
+# 1,439 ports and two clocks without a common period make the clock audit slow
+patience = 4
+
 # the layout's folder; a trial elsewhere is judged with -D layout=FOLDER
 [vars]
 layout = "build/flow"
