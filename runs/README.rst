@@ -40,3 +40,11 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0 (global route)
      - 0
      - 31,209
+   * - `Routing layers <route_layers.rst>`_
+     - routed, filled, GDS (signals on M2 to M7)
+     - +39.1 (extracted)
+     - 0
+     - +9.1 at FF (extracted)
+     - 0 (global route)
+     - 0
+     - 31,165

@@ -11,4 +11,5 @@ foreach macro $macro_masters {
 read_def $::env(LAYOUT_DEF)
 
 # The supply straps would cover the cells and signal wires.
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_PICTURE)
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 2400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_PICTURE)
