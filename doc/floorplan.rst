@@ -165,7 +165,9 @@ full.
 Routing and supply grid
 -----------------------
 
-Signals and clocks route on M1 to M7, clocks from M4 up. The grid has
+Signals route on M2 to M7 and clocks on M4 to M7, inside the
+specification's M1 to M7: M1 is left to the cells' pins, because router
+wires beside them left spacing markers. The grid has
 rails on M1 and M2 under every row and straps on M5 to M9. The M8 and M9
 straps are the block's supply pins.
 
@@ -271,9 +273,8 @@ once by the router. Each reads ``FLOW_IN`` and writes ``FLOW_OUT.odb`` and
 ``FLOW_OUT.def``. ``PLATFORM_DIR`` (default: the ASAP7 platform under
 ``FLOW_HOME``), ``SDC_FILE`` (default ``constraints/func.sdc``),
 ``FLOW_THREADS`` (4), ``FLOW_VT`` and ``FLOW_SEED`` can be set from the
-environment. A stage sources ``tools/hooks/setup.tcl`` and
-``tools/hooks/place.tcl`` where they exist, for commands of the router's
-own.
+environment. A stage sources its file in ``tools/hooks/`` where one exists, for
+commands of the router's own.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +294,18 @@ own.
    * - Placement
      - ``flow/place.tcl``
      - Scan swap
+   * - Clock trees and repair
+     - ``flow/cts.tcl``
+     - Placement
+   * - Global and detailed routing
+     - ``flow/route.tcl``
+     - Clock trees
+   * - Repair of router markers
+     - ``flow/route_repair.tcl``
+     - Routing
+   * - Fill, checks, final database and netlist
+     - ``flow/finish.tcl``
+     - Route repair
 
 ``scripts/check_floorplan.tcl`` holds a placed DEF (``CHECK_DEF``) and
 ``flow/settings.tcl`` to this page: the outline's ratio, each macro's edge,

@@ -10,6 +10,36 @@ level, ``kazbek_ed``, in ASAP7, clocked at 1.476 GHz (677.6 ps) on
 registers is specified in "Kazbek-ED interface"; this page explains how
 the block is built.
 
+Sizes
+-----
+
+``LANES`` sets the number of lanes, 5 to 8. The first synthesis at eight
+lanes gave 80,849 cells (22,475 flops) and placement with scan flops and
+port buffers 84,250, against a plan of about 84,000, so ``LANES`` stays at
+8. Each lane holds two 256x64 bin banks and one 128x64 contour buffer, and
+the middle a 128x64 read buffer and the 256x32 Q table: 3 x 8 + 2 = 26
+SRAM macros. Clock trees and hold repair bring the routed design to about
+102,000 cells, fill and taps aside. The SLVT share stays near 5% of the
+cells, against a limit of 32%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lanes
+     - 8
+   * - Words per lane and cycle
+     - 72 bits main slicer, 72 bits eye slicer
+   * - Grid
+     - 32 phases x 16 thresholds = 512 bins a lane
+   * - Bin word
+     - 64 bits: count [47:0], [62:48] zero, bit 63 carried
+   * - Cells after synthesis, placement, routing
+     - 80,849, 84,250, about 102,000
+   * - SRAM macros
+     - 26
+
 Units
 -----
 
