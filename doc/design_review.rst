@@ -57,8 +57,11 @@ their plusargs (``+test=NAME``).
      - Bit 63 is a live bit in the base: read, registered and written back
        on every add. The change then adds about ten cells a lane and the
        fit's skip.
-     - Trial change on the first routed base (not run yet); count of the
-       bit-63 flops in the base netlist
+     - The trial change on the first routed base (``make eco``, recorded
+       in the runs as the trial overflow change): 72 cells added and none
+       moved, with equivalence and the frozen check passing. The base
+       netlist keeps the bit-63 read and sum registers of every lane (16
+       flops, ``old_flag`` and ``sum_flag``)
    * - R5
      - A read packet naming a lane that does not exist passed every stop
        unanswered, a range past the end wrapped, and a count of 0 left no
