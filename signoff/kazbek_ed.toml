@@ -48,6 +48,30 @@ from = ["rst_main_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in both clock domains"
 
+# link reset handshake between the two sides
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.fabric_link_reset", "u_reset_control.main_link_reset"]
+reason = "each side's link-reset level, held for many cycles, into a two-stage synchronizer of the other side"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.fabric_reset"]
+reason = "the fabric side's synchronized reset level, which the main side follows through its own synchronizer"
+
+# asynchronous FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_inbound_fifo.write_gray", "u_inbound_fifo.read_gray", "u_outbound_fifo.write_gray", "u_outbound_fifo.read_gray"]
+gated_by = ["u_reset_control.main_link_reset", "u_reset_control.fabric_link_reset"]
+reason = "Gray-coded FIFO pointers, one bit changing a step, into two-stage synchronizers that each side's link reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_inbound_fifo.g_entry[*].entry", "u_outbound_fifo.g_entry[*].entry"]
+to = ["u_inbound_fifo.read_data", "u_outbound_fifo.read_data"]
+reason = "FIFO entries, written a full pointer synchronization before the read side's synchronized write pointer lets it load them"
+
 # the macro models stand for the kit's SRAMs and are not part of the design
 [[mutants.keep]]
 module = "fakeram_256x64"
