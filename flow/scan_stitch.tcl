@@ -49,7 +49,7 @@ proc is_scan_flop {inst} {
 # A synchronizer's first stage (by its name, or fed straight from another
 # clock's flop or a reset port) never drives a scan output.
 proc first_stage {inst} {
-  if {[string match {*.stage\[0\]*} [$inst getName]]} {
+  if {[regexp {\.stage\\?\[0\\?\]} [$inst getName]]} {
     return 1
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
