@@ -32,8 +32,8 @@ lef_files = [platform / "lef" / "asap7_tech_1x_201209.lef", *sorted((platform / 
 lef_files += [platform / "lef" / f"{master}.lef" for master in sorted(masters) if (platform / "lef" / f"{master}.lef").exists()]
 config.lef_files = [str(path) for path in lef_files]
 config.read_lef_with_def = False
-# LEF views are drawn even for cells that name a FOREIGN layout, so that a macro
-# without one keeps its pins.
+# LEF views are drawn even for cells that name a FOREIGN layout; the SRAM macros'
+# views are emptied below.
 config.macro_resolution_mode = 1
 options.lefdef_config = config
 
@@ -49,9 +49,11 @@ for path in libraries:
     library_cells |= {cell.name for cell in library.each_cell()}
 
 # A cell with a layout in the kit loses its LEF view, which the layout then replaces.
-# Macros without one keep their LEF pins as black boxes.
+# A macro without one stays an empty black box, as the platform's own flow leaves it:
+# its LEF pins drawn as metal would put a signal pin 24 nm from a supply pin of the
+# same abstract, under the M4 spacing rule.
 for cell in layout.each_cell():
-    if cell.name in library_cells and cell.name != arguments.top:
+    if cell.name != arguments.top and (cell.name in library_cells or cell.name in masters):
         cell.clear()
 for path in libraries:
     layout.read(str(path))
@@ -70,9 +72,9 @@ for info in list(streamed.layer_infos()):
 
 black_boxes = sorted(cell.name for cell in streamed.each_cell()
                      if cell.name in masters and cell.name not in library_cells)
-empty = sorted(cell.name for cell in streamed.each_cell() if cell.is_empty())
+empty = sorted(cell.name for cell in streamed.each_cell() if cell.is_empty() and cell.name not in black_boxes)
 for name in black_boxes:
-    print(f"{name}: no layout in the platform, streamed as its LEF pins (a black box)")
+    print(f"{name}: no layout in the platform, streamed as an empty black box")
 if empty:
     print(f"cells without a layout: {' '.join(empty)}", file=sys.stderr)
     sys.exit(1)
