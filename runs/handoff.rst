@@ -1,0 +1,88 @@
+Hand-off views
+==============
+
+This run wrote the integration views of the routed block into ``build/handoff`` and read them back. The
+views are described in "Kazbek-ED integration notes". The routed design was the one in ``build/flow``
+at the time (setup +39.06 ps at SS, hold +9.07 ps at FF in its own finish report).
+
+Writing
+-------
+
+The views were made with ``make handoff -o build/flow/finish.odb -o build/flow/finish.def`` in 55 s on 4
+threads. The ``-o`` options kept make from redoing synthesis and layout, because the command include had
+changed in the working tree while a sign-off run was reading ``build/flow``. The GDS is therefore the
+one streamed by the ``gds`` target before this run, from a DEF of the same size that the stages wrote
+again four minutes later.
+
+Every Liberty view was written in a session of its own with one corner loaded, from the delivered
+functional constraints without the ``set_driving_cell`` line. As a test, the SS view was also written
+with that line kept, and the router's model came out byte for byte the same. Removing the derates, on
+the other hand, moved the input checks, and removing the clock uncertainty moved the minimum period
+only. Both stay in the views, and the integration notes say so.
+
+.. list-table:: SS view of ``clk_main``, by what the model was written from (ps, sharp input edge)
+   :header-rows: 1
+
+   * - Constraints
+     - Setup at ``phy_main_data``
+     - Hold at ``phy_main_data``
+     - Minimum period
+   * - Delivered, without the driving cell (the view)
+     - -192.3 to -110.0
+     - 208.2 to 278.1
+     - 638.5
+   * - Also with the driving cell
+     - -192.3 to -110.0
+     - 208.2 to 278.1
+     - 638.5
+   * - Also without the uncertainty
+     - -192.3 to -110.0
+     - 208.2 to 278.1
+     - 618.5
+   * - Also without derates and uncertainty
+     - -216.8 to -138.0
+     - 179.5 to 253.0
+     - 587.8
+
+Each view holds clock-to-output arcs from ``clk_main`` for the 104 PHY outputs, setup and hold on the
+1,160 PHY inputs, and ``clk_fabric`` arcs on the 134 packet ports. The FF view has its own fast figures
+(``clk_main`` to ``phy_eye_phase`` from 306 ps against 484 at SS), so no slow delay went into it.
+
+Reading back
+------------
+
+``make handoff-check`` runs openroad once for each corner on the LEF, that corner's Liberty and a
+small top (``tests/handoff_top.v``) with registers on seven of the block's ports, and once for each mode
+on the netlist with the SS parasitics and that mode's delivered constraints.
+
+.. code-block:: text
+
+   SS: 25 passed, 0 failed
+   TT: 25 passed, 0 failed
+   FF: 25 passed, 0 failed
+   func: Found 162 unannotated drivers.
+   func: worst slack max 39.13
+   func: worst slack min 25.23
+   shift: worst slack max 398.77
+   shift: worst slack min 27.54
+
+The LEF, every Liberty view and the netlist list the same 1,442 signal pins with the same directions.
+The LEF has 1,264 pins on the south edge, 172 on the north and 6 on the west, half on M5 and half on
+M7, and ``VDD`` and ``VSS`` on M8 and M9. Through every tested port the top met setup and hold at every
+corner, with ideal clocks, which take the block's insertion off. The netlist with the SPEF and the
+delivered functional constraints gave 39.13 and 25.23 ps at SS, against 39.06 and 25.20 in the router's
+session that wrote the SS view. The 162 drivers without parasitics have no load: 146 carry outputs
+of full adders and 16 unused read bits of the Q-table SRAM. The three SPEF files are the same file.
+
+A first version of the top check loaded all three views in one session and failed hold at FF by 61.6
+ps through ``phy_eye_phase[0]`` and by 13.0 and 13.8 ps through ``s_axis_tready`` and ``m_axis_tvalid``. OpenSTA
+had taken the SS insertion (350 ps) off the FF arcs. With one corner a session the same paths met
+with 55.0, 59.7 and 58.8 ps.
+
+Not checked
+-----------
+
+The LEF was not used in a place-and-route run of a top, and the GDS was neither re-streamed nor
+checked against the LEF. The abstract's supply pins also carry edge pieces on M1, M2, M5 and M6 from
+the grid stage, which the notes tell the chip team to ignore. The shift-mode constraints were read on
+the netlist, but no shift-mode Liberty was written.
