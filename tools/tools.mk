@@ -25,3 +25,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 
 # the router on a script that reads a layout and writes files of its own: $(call run_layout_script,SCRIPT,LOG)
 run_layout_script = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# the routed netlist against a reference without the outputs that the layout adds:
+# $(call run_final_reference,FILE,SOURCES,PORTS) and $(call run_final_equivalence,FOLDER)
+run_final_reference = gatesyn ref --top kazbek_ed -G LANES=$(LANES) $(REFERENCE_LIBS) $(addprefix --remove-port ,$(3)) \
+  -o $(1) --findings $(1).findings $(2) > $(1).log 2>&1
+run_final_equivalence = cp tools/equiv_final.yaml $(1)/job.yaml && cd $(1) && eqcheck --config job.yaml > run.log 2>&1
