@@ -90,6 +90,30 @@ $(SYNTH_DIR)/equivalent: $(STAMPS)/equiv.sha
 
 equiv: $(SYNTH_DIR)/equivalent
 
+# equivalence of the routed netlist with the RTL, in the same way as equiv. The scan chains exist only in the
+# layout, so the job holds scan_en at 0 and their outputs are taken off the reference and off a copy of the
+# netlist. The stages of synthesis guide the search: without them it found no answer in 13 minutes.
+FINAL_NETLIST ?= $(FLOW_DIR)/finish.v
+LAYOUT_PORTS := scan_out
+EQUIV_FINAL_DIR = $(shell realpath -m $(FLOW_DIR))/equiv
+
+$(STAMPS)/equiv_final.sha: $(FLOW_DIR)/finish.odb FORCE
+	$(call stamp,$(FINAL_NETLIST) $(SYNTH_SOURCES) scripts/remove_ports.py tools/equiv_final.yaml tools/tools.mk,LANES=$(LANES) LAYOUT_PORTS=$(LAYOUT_PORTS))
+
+$(FLOW_DIR)/equivalent: $(STAMPS)/equiv_final.sha
+	@rm -rf $(EQUIV_FINAL_DIR) $@
+	@mkdir -p $(EQUIV_FINAL_DIR)/in
+	python3 scripts/remove_ports.py $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/kazbek_ed.v $(LAYOUT_PORTS)
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/
+	$(call run_final_reference,$(EQUIV_FINAL_DIR)/in/ref.v,$(SYNTH_SOURCES),$(LAYOUT_PORTS))
+	$(call run_final_equivalence,$(EQUIV_FINAL_DIR)) || { tail -n 3 $(EQUIV_FINAL_DIR)/run.log; exit 1; }
+	@tail -n 1 $(EQUIV_FINAL_DIR)/run.log
+	@touch $@
+
+equiv-final: $(FLOW_DIR)/equivalent
+
+.PHONY: equiv-final signoff-routed
+
 # layout stages, in order: each reads the last one's database (the first reads the netlist) and writes
 # build/flow/STAGE.odb and build/flow/STAGE.def
 STAGES := floorplan pdn scan_swap place cts route route_repair finish
@@ -237,6 +261,12 @@ $(FLOW_DIR)/finish.png: $(FINAL_LAYOUT) scripts/layout_picture.tcl
 
 picture: $(FLOW_DIR)/finish.png
 
+# the README's picture, committed: make readme-picture after a layout run that the README's figures come from
+readme-picture: $(FINAL_LAYOUT) scripts/layout_picture.tcl
+	@mkdir -p doc/images
+	LAYOUT_DEF=$(FINAL_LAYOUT) LAYOUT_PICTURE=doc/images/layout.png LAYOUT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
+
 $(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl $(CONSTRAINTS)
 	for mode in func shift; do \
 	  CLOCK_DEF=$(FINAL_LAYOUT) SDC_FILE=constraints/$$mode.sdc openroad -no_init -no_splash -exit -threads $(THREADS) \
@@ -263,6 +293,12 @@ signoff-timing: $(FINAL_LAYOUT)
 signoff-layout: $(FINAL_LAYOUT)
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR) --only placement,macros,grid,routing,antenna --out $(FLOW_DIR)/signoff_layout
 
+# the routed design's constraints, layout and slack, as CI judges them
+SIGNOFF_ROUTED := constrained,sdc,exceptions,placement,macros,grid,routing,slack
+
+signoff-routed: $(FINAL_LAYOUT)
+	signoff run $(CONFIG) -D layout=$(FLOW_DIR) --only $(SIGNOFF_ROUTED) --out $(BUILD)/signoff/routed
+
 # the specification's checks on the sources alone, in a folder of their own
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 6
@@ -276,7 +312,17 @@ check-floorplan: $(EARLY_LAYOUT)
 	  > $(FLOW_DIR)/check_floorplan.log 2>&1 || { grep -E '^FAIL|passed' $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep -E 'passed, [0-9]+ failed' $(FLOW_DIR)/check_floorplan.log
 
-ci: model equiv signoff-early check-floorplan bench signoff-function
+# CI: every step runs even after one fails; a step that needs a failed one fails too
+CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench signoff-function signoff-routed
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=failed; failed=$$((failed + 1)); fi; \
+	  echo "ci $$step: $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -365,3 +411,69 @@ eco-frozen: $(ECO_LAYOUT_DIR)/eco.def
 	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) --only frozen,equiv --out $(ECO_DIR)/signoff_frozen
 
 .PHONY: eco-rtl eco eco-frozen
+
+# hand-off views of the routed block for chip integration, in build/handoff: GDS, abstract LEF, netlist, Liberty
+# and SPEF at each corner, the constraints of both modes and the PHY pin order
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LAYOUT := $(FLOW_DIR)/finish.odb
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/kazbek_ed,.gds .lef .v _func.sdc _shift.sdc _phy_pins.txt) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kazbek_ed_$(corner).lib $(HANDOFF_DIR)/kazbek_ed_$(corner).spef)
+
+$(HANDOFF_DIR) $(HANDOFF_WORK):
+	@mkdir -p $@
+
+$(HANDOFF_DIR)/kazbek_ed.gds: $(FLOW_DIR)/finish.gds | $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/kazbek_ed.v: $(HANDOFF_LAYOUT) | $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/finish.v $@
+
+# ASAP7 has one set of RC rules, so every corner takes the same extraction.
+$(HANDOFF_DIR)/kazbek_ed_%.spef: $(HANDOFF_LAYOUT) | $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/finish.spef $@
+
+$(HANDOFF_DIR)/kazbek_ed_%.sdc: $(HANDOFF_LAYOUT) constraints/%.sdc constraints/kazbek_ed.sdc scripts/write_constraints.tcl \
+  flow/settings.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
+	CONSTRAINTS_MODE=$* CONSTRAINTS_OUT=$@ VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_SPEF=$(FLOW_DIR)/finish.spef FLOW_THREADS=$(THREADS) \
+	  $(call run_layout_script,scripts/write_constraints.tcl,$(HANDOFF_WORK)/constraints_$*.log)
+
+$(HANDOFF_DIR)/kazbek_ed_phy_pins.txt: $(FINAL_LAYOUT) scripts/phy_pin_order.py | $(HANDOFF_DIR)
+	python3 scripts/phy_pin_order.py $< $@
+
+# The timing views are written from the delivered constraints without their driving cell, which the model
+# would count into every arc.
+$(HANDOFF_WORK)/model_func.sdc: $(HANDOFF_DIR)/kazbek_ed_func.sdc | $(HANDOFF_WORK)
+	grep -v '^set_driving_cell' $< > $@
+
+define handoff_corner
+$(HANDOFF_DIR)/kazbek_ed_$(1).lib $(2) &: $(HANDOFF_LAYOUT) $(HANDOFF_WORK)/model_func.sdc scripts/write_timing_view.tcl \
+  flow/settings.tcl | $(HANDOFF_DIR)
+	VIEW_CORNER=$(1) VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_SPEF=$(FLOW_DIR)/finish.spef VIEW_SDC=$(HANDOFF_WORK)/model_func.sdc \
+	  VIEW_LIBERTY=$(HANDOFF_DIR)/kazbek_ed_$(1).lib VIEW_LEF=$(2) FLOW_THREADS=$(THREADS) \
+	  $$(call run_layout_script,scripts/write_timing_view.tcl,$(HANDOFF_WORK)/view_$(1).log)
+endef
+
+# one session a corner, the abstract with the first
+$(eval $(call handoff_corner,$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_DIR)/kazbek_ed.lef))
+$(foreach corner,$(wordlist 2,$(words $(HANDOFF_CORNERS)),$(HANDOFF_CORNERS)),$(eval $(call handoff_corner,$(corner),)))
+
+handoff: $(HANDOFF_VIEWS)
+
+# the views read back by the open timer, one corner or mode a session: pins of LEF, Liberty and netlist with a
+# small top around the block, and the netlist with its parasitics and each mode's constraints
+handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check_handoff_netlist.tcl tests/handoff_top.v | $(HANDOFF_WORK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=tests/handoff_top.v CHECK_CORNER=$$corner openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) scripts/check_handoff_views.tcl > $(HANDOFF_WORK)/check_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|Error|[0-9]+ passed)' $(HANDOFF_WORK)/check_$$corner.log | sed "s/^/$$corner: /"; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	@for mode in func shift; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) CHECK_MODE=$$mode openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    scripts/check_handoff_netlist.tcl > $(HANDOFF_WORK)/check_$$mode.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/check_$$mode.log; exit 1; }; \
+	  grep -E '^(Found|worst slack)' $(HANDOFF_WORK)/check_$$mode.log | sed "s/^/$$mode: /"; \
+	done
+
+.PHONY: handoff handoff-check
