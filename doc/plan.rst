@@ -18,8 +18,8 @@ lanes gave 80,849 cells (22,475 flops) and placement with scan flops and
 port buffers 84,250, against a plan of about 84,000, so ``LANES`` stays at
 8. Each lane holds two 256x64 bin banks and one 128x64 contour buffer, and
 the middle a 128x64 read buffer and the 256x32 Q table: 3 x 8 + 2 = 26
-SRAM macros. Clock trees and hold repair bring the routed design to about
-102,000 cells, fill and taps aside. The SLVT share stays near 5% of the
+SRAM macros. Clock trees and hold repair bring the routed design to 99,238
+cells, fill and taps aside. The SLVT share stays near 5% of the
 cells, against a limit of 32%.
 
 .. list-table::
@@ -36,7 +36,7 @@ cells, against a limit of 32%.
    * - Bin word
      - 64 bits: count [47:0], [62:48] zero, bit 63 carried
    * - Cells after synthesis, placement, routing
-     - 80,849, 84,250, about 102,000
+     - 80,849, 84,250, 99,238
    * - SRAM macros
      - 26
 

@@ -48,3 +48,19 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0 (global route)
      - 0
      - 31,165
+   * - `First whole sign-off <signoff_first.rst>`_
+     - whole sign-off: FAIL (crossings, drc, record)
+     - +44.1 (sign-off)
+     - 0
+     - +9.0 at FF
+     - 0
+     - 300 M4.S.2 (deck)
+     - 31,165
+   * - `Whole sign-off, pass <signoff_pass.rst>`_
+     - whole sign-off: PASS
+     - +44.0 (sign-off)
+     - 0
+     - +7.8 at FF
+     - 0
+     - 0
+     - 15,864 cells, 44,096 die
