@@ -63,4 +63,4 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - +7.8 at FF
      - 0
      - 0
-     - 15,864 cells, 44,096 die
+     - 30,701
