@@ -101,6 +101,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 set height [snap [expr {sqrt($core_area / $aspect_ratio)}] $outline_step_y]
 set width [snap [expr {$core_area / $height}] $outline_step_x]
+utl::report [format "outline for the netlist %.3f x %.3f um" $width $height]
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline frozen_width frozen_height
+  if {abs($frozen_width - $width) > 0.001 || abs($frozen_height - $height) > 0.001} {
+    utl::warn FLW 5 [format "the netlist asks for %.3f x %.3f um, the frozen outline %.3f x %.3f um is kept" \
+                       $width $height $frozen_width $frozen_height]
+  }
+  set width $frozen_width
+  set height $frozen_height
+}
 set places [macro_places $width $height]
 lassign [macro_keepout_area [place_boxes $places] $macro_halo [list 0 0 $width $height]] macro_area halo_area
 set free_area [expr {$width * $height - $macro_area - $halo_area}]

@@ -11,6 +11,7 @@ source $flow_dir/scan_stitch.tcl
 
 # timing-driven pass from there
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+source $flow_dir/scan_enable_tree.tcl
 
 # repair
 estimate_parasitics -placement

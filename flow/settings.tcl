@@ -32,6 +32,9 @@ set target_utilisation 0.62
 # so the outline is sized for the netlist plus these shares of its cell area.
 set clock_tree_share 0.03
 set repair_share 0.05
+# Frozen with the RTL: the outline that 62% gave for the netlist of the freeze. The stage still derives the
+# outline and warns when the netlist has moved away from it.
+set frozen_outline {474.768 92.880}
 set middle_width 60.0
 set channel_width 12.0
 set macro_halo 2.0
@@ -68,6 +71,14 @@ set m9_resistance 8.9e-3
 # scan
 set scan_enable_port scan_en
 set scan_strip_width 5.0
+set scan_enable_leaf_loads 32
+set scan_enable_branch_loads 16
+# Enable tree groups wider than this (um) are split further, and its trunk from the port gets a buffer at
+# least this often, so the slowest tree net stays near half of the kit's 320 ps slew limit.
+set scan_enable_span 120.0
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_enable_branch_buffer BUFx8_ASAP7_75t_L
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
 
 # placement
 set place_density 0.68
@@ -86,6 +97,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_slew 45.0
 set clock_max_skew 25.0
 set macro_clock_pin clk
+# The lanes' PHY input registers are trimmed to this spread (ps) of their mean clock arrivals, at the slow corner.
+set lane_trim_tolerance 2.0
 
 # repair behind the tree
 set setup_margin 10.0
