@@ -11,7 +11,15 @@ SHELL := /bin/bash
 LANES ?= 8
 THREADS ?= 4
 SEED ?= 1
+# targets of the project's own checks: SLVT share (%), flops a chain, clock skew, insertion and the spread of
+# the lanes' PHY registers (ps)
 SLVT_LIMIT := 32
+SCAN_CHAIN_LIMIT := 2000
+CLOCK_SKEW_LIMIT := 30
+CLOCK_INSERTION_LIMIT := 400
+CLOCK_LANE_LIMIT := 10
+TARGET_LIMITS = CHECK_SLVT_LIMIT=$(SLVT_LIMIT) CHECK_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_LANE_LIMIT=$(CLOCK_LANE_LIMIT)
 DESIGN ?= design.json
 CONFIG ?= signoff/kazbek_ed.toml
 
@@ -267,13 +275,18 @@ readme-picture: $(FINAL_LAYOUT) scripts/layout_picture.tcl
 	LAYOUT_DEF=$(FINAL_LAYOUT) LAYOUT_PICTURE=doc/images/layout.png LAYOUT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
 
-$(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl $(CONSTRAINTS)
-	for mode in func shift; do \
-	  CLOCK_DEF=$(FINAL_LAYOUT) SDC_FILE=constraints/$$mode.sdc openroad -no_init -no_splash -exit -threads $(THREADS) \
-	    scripts/clock_report.tcl > $(FLOW_DIR)/clocks_$$mode.log 2>&1 || exit 1; \
-	done
-	grep -h -A 13 '^mode ' $(FLOW_DIR)/clocks_func.log $(FLOW_DIR)/clocks_shift.log > $@
-	@cat $@
+# clock figures of both modes at every corner, held to the limits above
+$(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl $(CONSTRAINTS) Makefile
+	@rm -f $@
+	@status=0; for mode in func shift; do \
+	  CLOCK_DEF=$(FINAL_LAYOUT) SDC_FILE=constraints/$$mode.sdc $(TARGET_LIMITS) openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/clocks_$$mode.log 2>&1 || status=1; \
+	  sed -n '/^mode /,/^[0-9]* passed/p' $(FLOW_DIR)/clocks_$$mode.log | grep -v "^PASS" > $(FLOW_DIR)/clocks_$$mode.txt; \
+	  cat $(FLOW_DIR)/clocks_$$mode.txt; \
+	  grep -q 'passed, 0 failed' $(FLOW_DIR)/clocks_$$mode.log || status=1; \
+	done; \
+	test $$status -eq 0
+	cat $(FLOW_DIR)/clocks_func.txt $(FLOW_DIR)/clocks_shift.txt > $@
 
 clock-report: $(FLOW_DIR)/clocks.txt
 
@@ -283,8 +296,23 @@ EARLY_LAYOUT := $(FLOW_DIR)/place.def
 signoff-early: $(EARLY_LAYOUT)
 	signoff run $(CONFIG) --early $(EARLY_LAYOUT)
 
-signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
-	signoff run $(CONFIG) -D layout=$(FLOW_DIR)
+# The whole sign-off: the command on the base and on the late change, and the project's own checks. Every step
+# runs even after one fails. SIGNOFF_FLAGS=--record writes the run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail scan-flush reset-x equiv-final \
+  signoff-eco
+
+signoff-base: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
+	signoff run $(CONFIG) -D layout=$(FLOW_DIR) $(SIGNOFF_FLAGS)
+
+signoff:
+	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=failed; failed=$$((failed + 1)); fi; \
+	  echo "signoff $$step: $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # timing and layout checks of the routed design, each in a folder of its own
 signoff-timing: $(FINAL_LAYOUT)
@@ -306,11 +334,47 @@ SIGNOFF_JOBS ?= 6
 signoff-function:
 	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
-# floorplan and scan targets on the placed design
+# floorplan, scan and Vt targets on a layout: $(call check_layout,DEF,LOG)
+define check_layout
+CHECK_DEF=$(1) $(TARGET_LIMITS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+  > $(2) 2>&1 || { grep -E '^FAIL|passed' $(2); exit 1; }
+@grep -E 'passed, [0-9]+ failed' $(2)
+endef
+
 check-floorplan: $(EARLY_LAYOUT)
-	CHECK_DEF=$(EARLY_LAYOUT) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(FLOW_DIR)/check_floorplan.log 2>&1 || { grep -E '^FAIL|passed' $(FLOW_DIR)/check_floorplan.log; exit 1; }
-	@grep -E 'passed, [0-9]+ failed' $(FLOW_DIR)/check_floorplan.log
+	$(call check_layout,$(EARLY_LAYOUT),$(FLOW_DIR)/check_floorplan.log)
+
+# the same on the routed design, with the clock targets
+check-targets: $(FINAL_LAYOUT) clock-report
+	$(call check_layout,$(FINAL_LAYOUT),$(FLOW_DIR)/check_routed.log)
+
+# each target check once on a layout with a fault of its kind, on which that target must fail
+BAD_DIR := $(BUILD)/bad_layouts
+BAD_KINDS := utilisation slvt pins chains clock
+bad_targets_utilisation := utilisation
+bad_targets_slvt := SLVT+share
+bad_targets_pins := pin+places pin+layers
+bad_targets_chains := scan+chains scan+chain+lengths
+bad_targets_clock := func+clk_main+SS+insertion func+clk_main+SS+skew func+clk_main+SS+port+registers \
+  func+clk_main+SS+lanes
+
+check-targets-fail: $(EARLY_LAYOUT) $(FLOW_DIR)/cts.def
+	@mkdir -p $(BAD_DIR)
+	@failed=0; $(foreach kind,$(BAD_KINDS),\
+	  BAD_IN=$(if $(filter clock,$(kind)),$(FLOW_DIR)/cts.def,$(EARLY_LAYOUT)) BAD_KIND=$(kind) BAD_OUT=$(BAD_DIR)/$(kind).def \
+	    openroad -no_init -no_splash -exit scripts/bad_layout.tcl > $(BAD_DIR)/$(kind).log 2>&1 || exit 1; \
+	  $(if $(filter clock,$(kind)),CLOCK_DEF=$(BAD_DIR)/$(kind).def SDC_FILE=constraints/func.sdc,CHECK_DEF=$(BAD_DIR)/$(kind).def) \
+	    $(TARGET_LIMITS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    scripts/$(if $(filter clock,$(kind)),clock_report,check_floorplan).tcl > $(BAD_DIR)/check_$(kind).log 2>&1; \
+	  status=$$?; grep '^FAIL' $(BAD_DIR)/check_$(kind).log | sed 's/^/$(kind): /'; \
+	  for target in $(bad_targets_$(kind)); do \
+	    if test $$status -ne 0 && grep -q "^FAIL $${target//+/ }:" $(BAD_DIR)/check_$(kind).log; then \
+	      echo "$(kind): $${target//+/ } failed as it must"; \
+	    else echo "$(kind): $${target//+/ } did not fail"; failed=$$((failed + 1)); fi; \
+	  done;) \
+	test $$failed -eq 0
+
+.PHONY: check-targets check-targets-fail
 
 # CI: every step runs even after one fails; a step that needs a failed one fails too
 CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench signoff-function signoff-routed
@@ -410,7 +474,18 @@ eco: $(ECO_LAYOUT_DIR)/eco.gds
 eco-frozen: $(ECO_LAYOUT_DIR)/eco.def
 	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) --only frozen,equiv --out $(ECO_DIR)/signoff_frozen
 
-.PHONY: eco-rtl eco eco-frozen
+# the patched copy's design file, with its paths from the project's root
+$(ECO_DIR)/design.json: $(ECO_SRC)/patched
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); root = sys.argv[2] + "/"; bench = design["bench"]; \
+	  design["files"], design["inc"], design["model"] = [root + f for f in design["files"]], [root + f for f in design["inc"]], root + design["model"]; \
+	  bench["files"], bench["inc"] = [root + f for f in bench["files"]], [root + f for f in bench["inc"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/$(notdir $(DESIGN)) $(ECO_SRC) $@
+
+# the whole sign-off of the late change, in a folder of its own
+signoff-eco: $(ECO_LAYOUT_DIR)/eco.gds $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_DIR)/design.json
+	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) --out $(ECO_DIR)/signoff
+
+.PHONY: eco-rtl eco eco-frozen signoff-eco signoff-base
 
 # hand-off views of the routed block for chip integration, in build/handoff: GDS, abstract LEF, netlist, Liberty
 # and SPEF at each corner, the constraints of both modes and the PHY pin order

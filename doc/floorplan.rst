@@ -7,9 +7,10 @@ lane order with the shared logic in a middle column between lane 3 and
 lane 4. The PHY abuts the south edge and the packet fabric the north edge,
 so each lane's data run north through its own column and the packets
 enter and leave at the middle. The floorplan stage computes every number
-below from the synthesized netlist, so the outline follows the design as
-it grows. The figures quoted here are from a trial run on the RTL as it
-stood when this page was written.
+below from the synthesized netlist. Since RTL freeze the outline is
+fixed at the figure of the trial netlist (``frozen_outline`` in
+``flow/settings.tcl``), and the stage only warns when the netlist would
+ask for another one.
 
 Outline
 -------
@@ -307,13 +308,25 @@ commands of the router's own.
      - ``flow/finish.tcl``
      - Route repair
 
-``scripts/check_floorplan.tcl`` holds a placed DEF (``CHECK_DEF``) and
-``flow/settings.tcl`` to this page: the outline's ratio, each macro's edge,
-column and pin side, the channel, no row or cell in a halo, the
-utilisation within 5 points of 62% by the definition above, every pin on
-M5 or M7 on its edge and in its column, tracks on M1 to M7, and 19 chains
-that each run from ``scan_in[k]`` to ``scan_out[k]`` on one clock and
-cover every scan flop. It ends with a line of passes and failures and
-exits 1 on a failure. It was seen to fail on a copy of the settings that
-put the pins on M4 and M6 (all 1,442 pins reported), and on a DEF in which
-bank 0 of lane 2 was turned back to R0 (its pins then face west).
+``scripts/check_floorplan.tcl`` holds a DEF (``CHECK_DEF``) and
+``flow/settings.tcl`` to this page: the outline's ratio and its frozen
+size, each macro's edge, column and pin side, the channel, no row or cell
+in a halo, the utilisation within 5 points of 62% by the definition
+above, every pin on M5 or M7 on its edge and in its column, tracks on M1
+to M7, 19 chains that each run from ``scan_in[k]`` to ``scan_out[k]`` on
+one clock and cover every scan flop, none longer than 2,000 flops, and
+an SLVT share of at most 32% of the logic cells (taps, fill and decaps
+aside). It ends with a line of passes and failures and exits 1 on a
+failure. ``make check-floorplan`` runs it on the placed design and
+``make check-targets`` on the routed one, together with the clock tree
+targets of "Kazbek-ED plan", Clocking, scan and clock gating.
+
+It was seen to fail on a copy of the settings that put the pins on M4
+and M6 (all 1,442 pins reported), and on a DEF in which bank 0 of lane 2
+was turned back to R0 (its pins then face west). ``make
+check-targets-fail`` repeats such trials for the other targets: it
+writes copies of the placed design with half the gates taken out, with
+40% of the cells turned SLVT, with one PHY pin moved north and another
+onto M4, and with chain 17 hung behind chain 16, and a copy of the clock
+tree stage with lane 3's PHY input registers behind eight more buffers.
+Each target must fail on its copy.

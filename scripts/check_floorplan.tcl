@@ -13,6 +13,15 @@ foreach macro $macro_masters {
 }
 read_def $::env(CHECK_DEF)
 
+# targets that make passes on
+foreach {name variable} {CHECK_SLVT_LIMIT slvt_limit CHECK_CHAIN_LIMIT scan_chain_limit} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL setup: $name is not set"
+    exit 1
+  }
+  set $variable $::env($name)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set passed 0
@@ -48,7 +57,11 @@ check "routing layers" [expr {[regexp {^M[1-7]-M7$} $signal_layers] && [regexp {
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
-check outline [expr {abs($width / $height - $aspect_ratio) < 0.25}] [format "%.3f x %.3f um, %.2f:1" $width $height [expr {$width / $height}]]
+lassign $frozen_outline frozen_width frozen_height
+check outline [expr {abs($width / $height - $aspect_ratio) < 0.25 && abs($width - $frozen_width) < 0.001
+                     && abs($height - $frozen_height) < 0.001}] \
+  [format "%.3f x %.3f um, %.2f:1, frozen at %.3f x %.3f um" $width $height [expr {$width / $height}] \
+     $frozen_width $frozen_height]
 set lane_width [expr {($width - $middle_width) / $lanes}]
 
 proc column {lane} {
@@ -283,6 +296,7 @@ foreach inst [$block getInsts] {
   }
 }
 set stitched 0
+set chain_lengths {}
 set chain_faults {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -317,6 +331,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$next findITerm QN] getNet]
   }
   incr stitched $length
+  lappend chain_lengths $length
   set ends [expr {[$out_port getNet] in $reached && $length > 0}]
   set want [expr {$chain == $chain_count - 1 ? "clk_fabric" : "clk_main"}]
   if {!$ends || $clocks ne [list $want] || [string match {*.stage\[0\]*} [$last getName]]} {
@@ -325,6 +340,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 check "scan chains" [expr {[llength $chain_faults] == 0 && $stitched == $scan_flops}] \
   "$chain_count chains, $stitched of $scan_flops scan flops stitched [lrange $chain_faults 0 3]"
+set longest [tcl::mathfunc::max 0 {*}$chain_lengths]
+check "scan chain lengths" [expr {$longest > 0 && $longest <= $scan_chain_limit}] \
+  "longest $longest flops, shortest [tcl::mathfunc::min $longest {*}$chain_lengths], at most $scan_chain_limit"
+
+# Vt mix: logic cells only, since taps, fill and decaps carry no signal
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells > 0 ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+check "SLVT share" [expr {$logic_cells > 0 && $slvt_share <= $slvt_limit}] \
+  [format "%d of %d cells, %.1f%% (at most %d%%)" $slvt_cells $logic_cells $slvt_share $slvt_limit]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -1,4 +1,5 @@
-# Clock insertion, skew and port-register spread of a layout (CLOCK_DEF) in one mode (SDC_FILE), at SS, TT and FF
+# Clock insertion, skew and port-register spread of a layout (CLOCK_DEF) in one mode (SDC_FILE), at SS, TT and FF,
+# held to the limits that make passes on
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 set corners {SS TT FF}
 set routed_layout 0
@@ -96,71 +97,114 @@ proc passes {inst} {
   return [expr {![$master isBlock] && ![string match ICG* [$master getName]]}]
 }
 
+# Each port belongs to its lane (PHY ports) or to the rest. The registers on its paths are marked with it.
+proc port_group {name} {
+  if {[regexp {^phy_(main_data|eye_data|eye_phase|eye_threshold|lane_ready)\[([0-9]+)\]$} $name -> bus bit]} {
+    return "lane [expr {$bit / [dict get {main_data 72 eye_data 72 eye_phase 6 eye_threshold 7 lane_ready 1} $bus]}]"
+  }
+  return other
+}
+
 set block [ord::get_db_block]
 set port_registers [dict create]
-set forward {}
-set backward {}
+set group_nets [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getName] in [list $scan_enable_port test_mode clk_main clk_fabric]} {
     continue
   }
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend forward $net
-  } else {
-    lappend backward $net
-  }
+  dict lappend group_nets [port_group [$bterm getName]] [list $net [$bterm getIoType]]
 }
-set seen [dict create]
-while {[llength $forward] > 0} {
-  set forward [lassign $forward net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
+
+dict for {group nets} $group_nets {
+  set forward {}
+  set backward {}
+  foreach item $nets {
+    lassign $item net direction
+    if {$direction eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
     }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      dict set port_registers [$inst getName] 1
-    } elseif {![dict exists $seen [$inst getName]] && [passes $inst]} {
-      dict set seen [$inst getName] 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend forward [$output getNet]
+  }
+  set seen [dict create]
+  while {[llength $forward] > 0} {
+    set forward [lassign $forward net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set port_registers [$inst getName] $group 1
+      } elseif {![dict exists $seen [$inst getName]] && [passes $inst]} {
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
         }
       }
     }
   }
-}
-set seen [dict create]
-while {[llength $backward] > 0} {
-  set backward [lassign $backward net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      dict set port_registers [$inst getName] 1
-    } elseif {![dict exists $seen [$inst getName]] && [passes $inst]} {
-      dict set seen [$inst getName] 1
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend backward [$input getNet]
+  set seen [dict create]
+  while {[llength $backward] > 0} {
+    set backward [lassign $backward net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set port_registers [$inst getName] $group 1
+      } elseif {![dict exists $seen [$inst getName]] && [passes $inst]} {
+        dict set seen [$inst getName] 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend backward [$input getNet]
+          }
         }
       }
     }
   }
 }
 
+# limits
+foreach {name variable} {CLOCK_SKEW_LIMIT skew_limit CLOCK_INSERTION_LIMIT insertion_limit CLOCK_LANE_LIMIT lane_limit} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL setup: $name is not set"
+    exit 1
+  }
+  set $variable $::env($name)
+}
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # measure
 sta::worst_slack -max
 set farthest_registers {}
+set lane_lines {}
+set results {}
 set mode [file rootname [file tail $sdc_file]]
-puts [format "%-6s %-10s %-6s %8s %8s %8s %8s %8s %6s %8s %8s" \
-        mode clock corner mean min max skew port_max regs port_regs spread_limit]
+puts [format "%-6s %-10s %-6s %8s %8s %8s %8s %8s %8s %6s %8s" \
+        mode clock corner mean min max skew port_max lanes regs port_regs]
 foreach clock {clk_main clk_fabric} {
   set period [get_property [get_clocks $clock] period]
-  set limit [expr {min(0.05 * $period, 30.0)}]
+  set spread_limit [expr {min(0.05 * $period, 30.0)}]
   set pins [register_pins $clock]
   set found {}
   foreach pin $pins {
@@ -169,32 +213,71 @@ foreach clock {clk_main clk_fabric} {
   foreach corner $corners {
     set times {}
     set port_times {}
+    set lane_times [dict create]
     dict for {pin corner_times} $found {
       if {![dict exists $corner_times $corner]} {
         continue
       }
       set time [dict get $corner_times $corner]
       lappend times $time
-      if {[dict exists $port_registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      if {[dict exists $port_registers $name]} {
         lappend port_times $time $pin
+        foreach group [dict keys [dict get $port_registers $name]] {
+          if {[string match "lane *" $group]} {
+            dict lappend lane_times $group $time
+          }
+        }
       }
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {[llength $times] == 0} {
+      check "$mode $clock $corner" 0 "no register clock pin has an arrival"
+      continue
+    }
+    set average [mean $times]
     set spread 0.0
     set farthest ""
     foreach {time pin} $port_times {
-      if {abs($time - $mean) > $spread} {
-        set spread [expr {abs($time - $mean)}]
-        set farthest [format "%s %+.1f" [get_full_name $pin] [expr {$time - $mean}]]
+      if {abs($time - $average) > $spread} {
+        set spread [expr {abs($time - $average)}]
+        set farthest [format "%s %+.1f" [get_full_name $pin] [expr {$time - $average}]]
       }
     }
     lappend farthest_registers "$clock $corner: $farthest"
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
-    puts [format "%-6s %-10s %-6s %8.1f %8.1f %8.1f %8.1f %8.1f %6d %8d %8.1f" \
-            $mode $clock $corner $mean $low $high [expr {$high - $low}] $spread \
-            [llength $times] [expr {[llength $port_times] / 2}] $limit]
+    set skew [expr {$high - $low}]
+    set lane_means [dict values [dict map {lane values} $lane_times {mean $values}]]
+    set lane_spread [expr {[llength $lane_means] > 0
+                           ? [tcl::mathfunc::max {*}$lane_means] - [tcl::mathfunc::min {*}$lane_means] : 0.0}]
+    puts [format "%-6s %-10s %-6s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6d %8d" \
+            $mode $clock $corner $average $low $high $skew $spread $lane_spread \
+            [llength $times] [expr {[llength $port_times] / 2}]]
+    lappend results [list $clock $corner $high $skew $spread $spread_limit $lane_spread [dict size $lane_times] \
+                       [llength $port_times]]
+    if {[dict size $lane_times] > 0} {
+      lappend lane_lines [format "%-10s %-6s %s" $clock $corner \
+        [join [lmap lane [lsort -dictionary [dict keys $lane_times]] {format "%.1f" [mean [dict get $lane_times $lane]]}]]]
+    }
   }
 }
+puts "mean PHY register arrival of lanes 0 to [expr {$lanes - 1}]:"
+puts [join $lane_lines \n]
 puts "farthest port registers from the mean:"
 puts [join $farthest_registers \n]
+
+# targets
+foreach result $results {
+  lassign $result clock corner high skew spread spread_limit lane_spread lane_count port_count
+  set label "$mode $clock $corner"
+  check "$label insertion" [expr {$high <= $insertion_limit}] [format "%.1f ps, at most %.1f" $high $insertion_limit]
+  check "$label skew" [expr {$skew <= $skew_limit}] [format "%.1f ps, at most %.1f" $skew $skew_limit]
+  check "$label port registers" [expr {$port_count > 0 && $spread <= $spread_limit}] \
+    [format "%d registers within %.1f ps of the mean, at most %.1f" [expr {$port_count / 2}] $spread $spread_limit]
+  if {$clock eq "clk_main"} {
+    check "$label lanes" [expr {$lane_count == $lanes && $lane_spread <= $lane_limit}] \
+      [format "%d lanes, PHY register means within %.1f ps, at most %.1f" $lane_count $lane_spread $lane_limit]
+  }
+}
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
