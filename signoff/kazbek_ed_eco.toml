@@ -1,6 +1,9 @@
 # Sign-off of the overflow change, made on the routed base; the limits are the base's
 include = "signoff/kazbek_ed.limits.toml"
-design = "design.json"
+design = "$eco/design.json"
+
+# 1,439 ports and two clocks without a common period make the clock audit slow
+patience = 4
 
 # the base layout's folder and the change's own folder
 [vars]
@@ -12,17 +15,17 @@ synth = "$eco/synth/kazbek_ed.v"
 def = "$eco/layout/eco.def"
 gds = "$eco/layout/eco.gds"
 
-# The new registers join clock leaves of the base, and the cells listed by name are the ones that the
-# netlist change took out on the base layout of build/route/final; another base gives other names.
+# The new registers join clock leaves of the base. The cells listed by name are the ones that the netlist
+# change took out of the frozen base (build/eco/layout/eco.log lists them): seven gates and four hold buffers.
 [frozen]
 start = "$base/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "g_lane*.u_lane.u_stop.overflow*",
   "_127911_", "_127917_", "_127931_", "_127940_", "_127951_", "_127961_", "_127967_",
-  "remap13587", "hold32061", "hold35264",
+  "hold34996", "hold35769", "hold35986", "hold36971",
 ]
-reason = "the sticky overflow registers are new sinks of existing leaves; the gates they replace and two hold buffers on rewired nets are removed"
+reason = "the sticky overflow registers are new sinks of existing leaves; the gates they replace and four hold buffers on rewired nets are removed"
 
 [[mode]]
 name = "func"
@@ -34,15 +37,15 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
+model = ["$eco/src/rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
+model = ["$eco/src/rtl/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/macros/fakeram7_256x32.sv"]
+model = ["$eco/src/rtl/macros/fakeram7_256x32.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -55,6 +58,43 @@ scheme = "reset"
 from = ["rst_main_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in both clock domains"
+
+# link reset handshake between the two sides
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.fabric_link_reset", "u_reset_control.main_link_reset"]
+reason = "each side's link-reset level, held for many cycles, into a two-stage synchronizer of the other side"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.fabric_reset"]
+reason = "the fabric side's synchronized reset level, which the main side follows through its own synchronizer"
+
+# asynchronous FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_inbound_fifo.write_gray", "u_inbound_fifo.read_gray", "u_outbound_fifo.write_gray", "u_outbound_fifo.read_gray"]
+gated_by = ["u_reset_control.main_link_reset", "u_reset_control.fabric_link_reset"]
+reason = "Gray-coded FIFO pointers, one bit changing a step, into two-stage synchronizers that each side's link reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_inbound_fifo.g_entry[*].entry", "u_outbound_fifo.g_entry[*].entry"]
+to = ["u_inbound_fifo.read_data", "u_outbound_fifo.read_data"]
+reason = "FIFO entries, written a full pointer synchronization before the read side's synchronized write pointer lets it load them"
+
+# the macro models stand for the kit's SRAMs and are not part of the design
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "simulation model of a kit SRAM macro, with the bench's write trace"
+
+[[mutants.keep]]
+module = "fakeram7_128x64"
+reason = "simulation model of a kit SRAM macro"
+
+[[mutants.keep]]
+module = "fakeram7_256x32"
+reason = "simulation model of a kit SRAM macro"
 
 # the change may add or move at most 250 cells
 [[goal]]
