@@ -268,3 +268,64 @@ the lane is disabled; configuration, snapshot and FIFO storage registers
 are gated by their load enables. Scan flops are swapped in after the
 floorplan and stitched by location after a first global placement; the
 RTL carries the scan ports with ``scan_out`` tied low.
+
+Both clocks enter on the west edge. The tree builder runs a trunk from
+the ``clk_main`` pin to the middle of the die and splits it from there
+over the lane columns, so every lane's PHY registers sit at about the
+same depth. Gated branches are balanced with the free ones by the same
+builder, and the SRAM clock pins are taken off before the tree is built
+and hung on leaves of the register tree afterwards, each behind a buffer
+of its own. ``clk_fabric`` has its own tree in the middle column.
+
+A lane's PHY input registers all sit behind its front clock gate, and the
+builder leaves the eight gated branches up to 9 ps apart. The clock tree
+stage therefore trims them (``flow/lane_clock_trim.tcl``): the buffers
+right behind an early lane's gate are stepped down in size until its
+mean arrival at the slow corner is within 2 ps of the latest lane, as
+long as the clock slew aim of 45 ps holds. On the frozen netlist this
+took the estimated spread from 9.1 to 4.0 ps.
+
+We hold the routed trees to the targets below at SS, TT and FF in both
+modes, measured on the register clock pins (SRAMs and clock gates are not
+sinks). Insertion is the latest arrival at a register. The skew limit is
+4.4% of the ``clk_main`` period, and the lane limit keeps the PHY
+interface's budget the same for every lane. Port budgets count from the mean
+clock arrival, so every register on a port path must stay within 5% of
+the period or 30 ps of that mean, whichever is less.
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Insertion, each clock
+     - 400 ps
+   * - Skew, each clock
+     - 30 ps
+   * - Spread of port registers about the clock's mean arrival
+     - 30 ps (``clk_main``, ``clk_fabric`` in ``func``)
+   * - Spread of the lanes' mean PHY register arrivals
+     - 10 ps (``clk_main``)
+
+``scan_en`` has a buffer tree of equal depth, built in the placement
+stage by halving the spread of its loads until each leaf buffer drives at
+most 32 scan flops and each branch buffer at most 16 buffers. A trunk of
+buffers at most 120 um apart runs from the pin to its top. Every scan
+flop is then the same number of buffers from the pin, so the enable
+switches at about the same time across the die. There are 19 chains, two
+a lane and three in the middle column (the last on ``clk_fabric``), and
+none may exceed 2,000 flops, which keeps a full load under 10 us at
+200 MHz.
+
+Timing is signed off on the block as one flat level. No partition is
+hardened, so timing across a hierarchy of views does not arise.
+
+RTL freeze
+----------
+
+The RTL is frozen at this revision, with the outline that 62% utilization
+of the free core gives for its netlist: 474.768 x 92.880 um. The
+floorplan stage now keeps that outline whatever the netlist asks for, and
+warns when they differ. From here on an RTL change needs a reason from a
+report, a review or a failing test, and later functional changes are made
+as ECOs on the routed base, with the RTL and tests changed by patches.
