@@ -116,11 +116,15 @@ without their driving cell, so that no arc includes the block's test
 driver on ``clk_main``. Port delays and loads do not enter the models. The
 block's derates do (5% on cells and wires, 10% on the SRAMs): without
 them, setup and hold at the PHY inputs came out 25 and 29 ps smaller at
-SS. Its clock uncertainty enters the minimum period only (638.5 ps for
-``clk_main`` at SS, 618.5 without it), so the top can apply its own
+SS. Its clock uncertainty enters the minimum period only (623.9 ps for
+``clk_main`` at SS, of which 20 ps is the uncertainty), so the top can apply its own
 uncertainty to the port checks. ``scan_en`` was left free while the views
 were written, so the scan inputs have their checks against their clock,
 and ``scan_en`` and ``test_mode`` have no arcs at all.
+
+The figures in this section and the next come from the views of the
+frozen base, written by ``make handoff`` (``runs/handoff.rst``, Frozen
+base).
 
 .. list-table:: Clock insertion in the views (ps, sharp input edge)
    :header-rows: 1
@@ -130,13 +134,13 @@ and ``scan_en`` and ``test_mode`` have no arcs at all.
      - TT
      - FF
    * - ``clk_main``
-     - 350 to 397
-     - 277 to 313
-     - 234 to 265
+     - 307 to 353
+     - 237 to 270
+     - 195 to 224
    * - ``clk_fabric``
-     - 196 to 220
-     - 150 to 171
-     - 124 to 143
+     - 212 to 229
+     - 164 to 177
+     - 136 to 149
 
 Every check and clock-to-output arc counts from the block's clock pin and
 includes this insertion. The views give the insertion as clock tree path
@@ -160,7 +164,7 @@ no file sourced from outside. The port budgets count from the mean clock
 arrival at the block's registers. The routed layout gives that arrival
 through a reference pin, the register nearest the mean at all three
 corners, and each file names it together with the mean arrival at SS, TT
-and FF (388, 303 and 254 ps on ``clk_main``). A budget that is a share of
+and FF (336, 258 and 214 ps on ``clk_main``). A budget that is a share of
 the period is written as a number, with its formula in a comment above
 it.
 

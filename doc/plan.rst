@@ -18,9 +18,10 @@ lanes gave 80,849 cells (22,475 flops) and placement with scan flops and
 port buffers 84,250, against a plan of about 84,000, so ``LANES`` stays at
 8. Each lane holds two 256x64 bin banks and one 128x64 contour buffer, and
 the middle a 128x64 read buffer and the 256x32 Q table: 3 x 8 + 2 = 26
-SRAM macros. Clock trees and hold repair bring the routed design to 99,238
-cells, fill and taps aside. The SLVT share stays near 5% of the
-cells, against a limit of 32%.
+SRAM macros. On the frozen base, placement holds 84,084 logic cells, and
+the clock trees, the scan enable tree and hold repair bring the routed
+design to 100,590, fill and taps aside. The SLVT share is 5.0% after
+synthesis and 8.8% routed, against a limit of 32%.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +36,8 @@ cells, against a limit of 32%.
      - 32 phases x 16 thresholds = 512 bins a lane
    * - Bin word
      - 64 bits: count [47:0], [62:48] zero, bit 63 carried
-   * - Cells after synthesis, placement, routing
-     - 80,849, 84,250, 99,238
+   * - Cells after synthesis, placement, routing (frozen base)
+     - 80,820, 84,084, 100,590
    * - SRAM macros
      - 26
 

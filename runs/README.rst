@@ -64,3 +64,19 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0
      - 0
      - 30,701
+   * - `Own targets, scan enable tree, lane trim <freeze_targets.rst>`_
+     - routed, filled, GDS; own target checks pass
+     - +53.7 (extracted)
+     - 0
+     - +8.75 at FF (extracted)
+     - 0 (global route)
+     - 0
+     - 31,112
+   * - `Whole sign-off, frozen base <signoff_freeze.rst>`_
+     - whole sign-off: PASS
+     - +58.6 (sign-off)
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0
+     - 30,844

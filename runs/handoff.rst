@@ -86,3 +86,38 @@ The LEF was not used in a place-and-route run of a top, and the GDS was neither 
 checked against the LEF. The abstract's supply pins also carry edge pieces on M1, M2, M5 and M6 from
 the grid stage, which the notes tell the chip team to ignore. The shift-mode constraints were read on
 the netlist, but no shift-mode Liberty was written.
+
+Frozen base
+-----------
+
+The views were written again from the frozen base (``runs/freeze_targets.rst``) with ``make handoff
+handoff-check`` at 4 threads, in 2 minutes, and read back the same way.
+
+.. code-block:: text
+
+   SS: 25 passed, 0 failed
+   TT: 25 passed, 0 failed
+   FF: 25 passed, 0 failed
+   func: Found 162 unannotated drivers.
+   func: worst slack max 54.72
+   func: worst slack min 23.02
+   shift: worst slack max 331.77
+   shift: worst slack min 23.02
+
+.. list-table:: Figures of the views (ps)
+   :header-rows: 1
+
+   * - Figure
+     - First views
+     - Frozen base
+   * - ``clk_main`` insertion at SS, sharp edge, shortest to longest
+     - 350 to 397
+     - 307 to 353
+   * - ``clk_main`` minimum period at SS
+     - 638.5
+     - 623.9
+   * - ``clk_main`` mean arrival in the delivered constraints, SS / TT / FF
+     - 388 / 303 / 254
+     - 336 / 258 / 214
+
+The 162 drivers without parasitics are the same unloaded adder outputs and Q-table read bits.
