@@ -117,3 +117,47 @@ Not done or not checked
   No limit covers it, but a metal-only review would not accept it.
 * The ``except`` list names cells of this base layout. A new base needs the list from a first
   ``frozen`` run.
+
+On the frozen base
+------------------
+
+The change was applied again, with ``make eco`` at 4 threads (53 s), to the frozen base in
+``build/flow`` (``runs/freeze_targets.rst``). The router took out seven gates of the same names as
+before and four hold buffers, and added the same 72 cells:
+
+::
+
+   Of 92387 inputs of registers, blocks and output ports 61 get another signal. 25 gates of the new
+   netlist come, 9 signals are mended by a few gates, 6 inputs of gates move.
+   Of 109811 cells 11 go and 72 come; 42 pins of cells that stay change nets; 230 nets have other pins.
+
+Detailed routing ended with no violation, and the DRC and antenna checks found nothing. In the router's
+own extraction, setup at SS was +50.18 ps and hold at FF +3.83 ps, on a shift path from a new
+``overflow`` register to the next flop of its chain (8 ps of hold uncertainty included). The
+``except`` list of ``signoff/kazbek_ed_eco.toml`` now names the eleven removed cells, and ``signoff run
+signoff/kazbek_ed_eco.toml --only lock,design,frozen,equiv`` passed all four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``frozen``)
+     - First routed base
+     - Frozen base
+   * - cells_added
+     - 72
+     - 72
+   * - cells_moved
+     - 0
+     - 0
+   * - cells_removed
+     - 10
+     - 11
+   * - cells_resized
+     - 0
+     - 0
+   * - nets_rerouted
+     - 30,432
+     - 258
+
+So 72 cells are added and none moved, against the limit of 250. The whole sign-off of the change is
+part of ``make signoff``, and its result is recorded with that run.
