@@ -297,8 +297,8 @@ signoff-early: $(EARLY_LAYOUT)
 	signoff run $(CONFIG) --early $(EARLY_LAYOUT)
 
 # The whole sign-off: the command on the base and on the late change, and the project's own checks. Every step
-# runs even after one fails. SIGNOFF_FLAGS=--record writes the base's run to runs/signoff.csv. A whole run
-# took up to 36 GB at 4 jobs.
+# runs even after one fails. SIGNOFF_FLAGS=--record writes both runs to runs/signoff.csv, whose rows the
+# record check compares later runs with. A whole run took up to 36 GB at 4 jobs.
 SIGNOFF_FLAGS ?=
 WHOLE_JOBS ?= 4
 SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail scan-flush reset-x equiv-final \
@@ -485,7 +485,8 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/patched
 
 # the whole sign-off of the late change, in a folder of its own
 signoff-eco: $(ECO_LAYOUT_DIR)/eco.gds $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_DIR)/design.json
-	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) -j $(WHOLE_JOBS) --out $(ECO_DIR)/signoff
+	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) -j $(WHOLE_JOBS) \
+	  $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
 
 .PHONY: eco-rtl eco eco-frozen signoff-eco signoff-base
 
