@@ -57,9 +57,10 @@ their plusargs (``+test=NAME``).
      - Bit 63 is a live bit in the base: read, registered and written back
        on every add. The change then adds about ten cells a lane and the
        fit's skip.
-     - The trial change on the first routed base (``make eco``, recorded
-       in the runs as the trial overflow change): 72 cells added and none
-       moved, with equivalence and the frozen check passing. The base
+     - The trial change on the first routed base and again on the frozen
+       base (``make eco``, recorded in the runs as the overflow change on
+       the routed base): 72 cells added and none moved both times, with
+       equivalence and the frozen check passing. The base
        netlist keeps the bit-63 read and sum registers of every lane (16
        flops, ``old_flag`` and ``sum_flag``)
    * - R5

@@ -80,3 +80,11 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0
      - 0
      - 30,844
+   * - `make signoff, clean checkout <make_signoff.rst>`_
+     - base PASS, own checks pass; late change FAIL (record row missing)
+     - +58.6 base, +53.9 change (sign-off)
+     - 0
+     - +7.9 base, +4.7 change at FF
+     - 0
+     - 0
+     - 30,844 base
