@@ -70,3 +70,16 @@ change's figures in this run:
 The hold slack of the change, 4.7 ps at FF after the 8 ps uncertainty, is on the scan path from a new
 ``overflow`` register to the next flop of its chain, as in the router's own report (+3.8 ps). The
 surviving mutants are the base's two.
+
+Recorded run of the late change
+-------------------------------
+
+In the working tree, ``signoff run signoff/kazbek_ed_eco.toml -D base=build/flow -j 4 --record`` on the
+same layouts then took 57 minutes and wrote the change's row to ``runs/signoff.csv``::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kazbek_ed_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both configurations have now passed whole, but not yet in one ``make signoff`` from a clean checkout,
+which is the next run to make.
