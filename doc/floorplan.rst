@@ -8,57 +8,67 @@ lane 4. The PHY abuts the south edge and the packet fabric the north edge,
 so each lane's data run north through its own column and the packets
 enter and leave at the middle. The floorplan stage computes every number
 below from the synthesized netlist. Since RTL freeze the outline is
-fixed at the figure of the trial netlist (``frozen_outline`` in
+fixed at the figure of the frozen netlist (``frozen_outline`` in
 ``flow/settings.tcl``), and the stage only warns when the netlist would
 ask for another one.
 
 Outline
 -------
 
-The core is sized so that the planned cell area fills 62% of the free
-core, that is the core less the macros and the part of their 2 um halos
-that lies inside it. Every macro stands on the north or south edge, so one
-side of each halo lies outside the core and is not counted. The planned
-cell area is the netlist's cell area, plus the growth from swapping every
-flop for its scan twin, plus 3% for the clock tree and 5% for repair:
+The outline is an exact 5:1 rectangle whose free core (the core less the
+macros and the part of their 2 um halos that lies inside it) the netlist
+with its scan flops fills to 62%. Every macro stands on the north or south
+edge, so one side of each halo lies outside the core and is not counted.
+The clock tree and hold repair are not planned into the area: they are
+held down at their causes, and the routed utilization is reported but not
+held to 62%.
 
 .. math::
 
-   A_{plan} = (A_{cells} + A_{scan}) \times 1.08
+   U = \frac{A_{cells} + A_{scan}}{W H - A_{macros} - A_{halos}}, \quad W = 5H
 
-   W \times H = A_{plan} / 0.62 + A_{macros} + A_{halos}, \quad W = 5H
-
-The height is then rounded to 2.16 um (8 rows and 45 M4 tracks), so that
-the north macros' M4 pins stay on track, and the width to 0.432 um (8
-sites and 9 M5 tracks).
+The height is a whole number of 2.16 um steps (8 rows and 45 M4 tracks),
+so that the north macros' M4 pins stay on track. Since 5 x 2.16 um =
+25 x 0.432 um, the width of an exact 5:1 outline then stays on the 0.432 um
+site and M5 track step. The stage takes, of these outlines, the one whose
+utilization comes nearest 62%.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - First estimate
-     - Trial netlist
+     - Frozen netlist
    * - Cell area after synthesis
      - 13,500 um2
-     - 12,463 um2 (22,475 flops)
+     - 12,462 um2 (22,474 flops)
    * - Scan growth
      - (included)
      - 1,638 um2
-   * - Planned cell area
+   * - Cell area with scan
      - 13,500 um2
-     - 15,230 um2
+     - 14,101 um2
    * - Macros
      - 14,837 um2
      - 14,837 um2
    * - Halos inside the core
      - 4,694 um2
-     - 4,694 um2
+     - 4,695 um2
    * - Outline
      - 455 x 91 um
-     - 474.768 x 92.880 um
+     - 464.4 x 92.88 um (43,133.5 um2)
+   * - Free core
+     - 
+     - 23,602 um2
+   * - Utilization of the netlist
+     - 62%
+     - 59.7%
    * - Lane column
      - 50 um
-     - 51.846 um
+     - 50.55 um
+
+The neighbouring 5:1 outline, 453.6 x 90.72 um, would give 65%, and its
+lane columns would be too narrow for the banks.
 
 The middle column is 60 um wide and the lane columns share the rest of
 the width. A lane needs at least 49.44 um (two banks, the channel and two

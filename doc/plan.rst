@@ -324,9 +324,13 @@ hardened, so timing across a hierarchy of views does not arise.
 RTL freeze
 ----------
 
-The RTL is frozen at this revision, with the outline that 62% utilization
-of the free core gives for its netlist: 474.768 x 92.880 um. The
-floorplan stage now keeps that outline whatever the netlist asks for, and
-warns when they differ. From here on an RTL change needs a reason from a
+The RTL is frozen at this revision. The outline is the exact 5:1
+rectangle nearest 62% utilization of the free core for the netlist with
+its scan flops: 464.4 x 92.88 um (43,133.5 um2), at which the netlist
+fills 59.7% and the placed design 60.8%. It was first frozen at 474.768 x
+92.880 um, which took its width from the area after rounding the height
+and planned 8% of growth into the area, and came out 5.11:1. The floorplan
+stage now keeps the outline whatever the netlist asks for, and warns when
+they differ. From here on an RTL change needs a reason from a
 report, a review or a failing test, and later functional changes are made
 as ECOs on the routed base, with the RTL and tests changed by patches.

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     incr flop_count
   }
 }
-set planned_area [expr {($cell_area + $scan_growth) * (1.0 + $clock_tree_share + $repair_share)}]
+set planned_area [expr {$cell_area + $scan_growth}]
 
 # macro roles
 set roles [floorplan_macros $block]
@@ -90,17 +90,22 @@ proc place_boxes {places} {
   return $boxes
 }
 
-# outline: the free core (less macros and their halos inside it) holds the planned cells at the target
-set core_area [expr {$planned_area / $target_utilisation}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set width [expr {sqrt($core_area * $aspect_ratio)}]
-  set height [expr {$width / $aspect_ratio}]
-  lassign [macro_keepout_area [place_boxes [macro_places $width $height]] $macro_halo \
-             [list 0 0 $width $height]] macro_area halo_area
-  set core_area [expr {$planned_area / $target_utilisation + $macro_area + $halo_area}]
+# outline: of the exact 5:1 outlines on the height step, the one whose free core (less macros and their halos
+# inside it) holds the netlist nearest the target
+set best_error 1.0
+for {set steps 30} {$steps < 80} {incr steps} {
+  set trial_height [expr {round($steps * $outline_step_y * 1000) / 1000.0}]
+  set trial_width [expr {round($aspect_ratio * $trial_height * 1000) / 1000.0}]
+  lassign [macro_keepout_area [place_boxes [macro_places $trial_width $trial_height]] $macro_halo \
+             [list 0 0 $trial_width $trial_height]] macro_area halo_area
+  set trial_free [expr {$trial_width * $trial_height - $macro_area - $halo_area}]
+  set error [expr {abs($planned_area / $trial_free - $target_utilisation)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set width $trial_width
+    set height $trial_height
+  }
 }
-set height [snap [expr {sqrt($core_area / $aspect_ratio)}] $outline_step_y]
-set width [snap [expr {$core_area / $height}] $outline_step_x]
 utl::report [format "outline for the netlist %.3f x %.3f um" $width $height]
 if {[info exists frozen_outline]} {
   lassign $frozen_outline frozen_width frozen_height

@@ -28,13 +28,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set lanes 8
 set aspect_ratio 5.0
 set target_utilisation 0.62
-# Scan flops are added after the floorplan and the tree and repair after that,
-# so the outline is sized for the netlist plus these shares of its cell area.
-set clock_tree_share 0.03
-set repair_share 0.05
-# Frozen with the RTL: the outline that 62% gave for the netlist of the freeze. The stage still derives the
-# outline and warns when the netlist has moved away from it.
-set frozen_outline {474.768 92.880}
+# Frozen with the RTL: the exact 5:1 outline nearest 62% for the netlist of the freeze with its scan flops.
+# The stage still derives the outline and warns when the netlist has moved away from it.
+set frozen_outline {464.400 92.880}
 set middle_width 60.0
 set channel_width 12.0
 set macro_halo 2.0
@@ -97,6 +93,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_slew 45.0
 set clock_max_skew 25.0
 set macro_clock_pin clk
+# The SRAMs' clock buffers are fed from the tree net this many levels above the one the tree builder chose.
+set macro_clock_lift 1
 # The lanes' PHY input registers are trimmed to this spread (ps) of their mean clock arrivals, at the slow corner.
 set lane_trim_tolerance 2.0
 

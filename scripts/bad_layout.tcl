@@ -35,16 +35,29 @@ proc chain_ends {chain} {
       set first [$iterm getInst]
     }
   }
+  # back through any buffers that repair put ahead of the scan output
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set last ""
-  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set last [$iterm getInst]
+  while {$last eq "" && $net ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver findITerm QN] ne "NULL"} {
+      set last $driver
+    } else {
+      set net [[$driver findITerm A] getNet]
     }
   }
   return [list $first $last]
 }
 
 switch $kind {
+  outline {
+    # the outline of before the freeze, 474.768 x 92.880 um, about 5.11:1
+    set dbu [$block getDbUnitsPerMicron]
+    set die [odb::Rect]
+    $die init 0 0 [expr {round(474.768 * $dbu)}] [expr {round(92.880 * $dbu)}]
+    $block setDieArea $die
+    puts "die area set to 474.768 x 92.880 um"
+  }
   utilisation {
     # every other gate taken out, buffers and flops kept so that the chains stay whole
     set removed 0

@@ -13,6 +13,13 @@ foreach macro $macro_masters {
 }
 read_def $::env(CHECK_DEF)
 
+# the netlist with its scan flops (after the floorplan), the placed or the routed design
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {netlist placed routed}} {
+  puts "FAIL setup: CHECK_STAGE $stage is none of netlist, placed, routed"
+  exit 1
+}
+
 # targets that make passes on
 foreach {name variable} {CHECK_SLVT_LIMIT slvt_limit CHECK_CHAIN_LIMIT scan_chain_limit} {
   if {![info exists ::env($name)]} {
@@ -53,14 +60,15 @@ check settings [expr {$lanes == 8 && $aspect_ratio == 5.0 && $target_utilisation
 check "routing layers" [expr {[regexp {^M[1-7]-M7$} $signal_layers] && [regexp {^M[1-7]-M[1-7]$} $clock_layers]}] \
   "signals $signal_layers, clocks $clock_layers"
 
-# outline
+# outline: the die, which the core fills
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-set width [expr {$core_x1 - $core_x0}]
-set height [expr {$core_y1 - $core_y0}]
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set width [expr {$die_x1 - $die_x0}]
+set height [expr {$die_y1 - $die_y0}]
 lassign $frozen_outline frozen_width frozen_height
-check outline [expr {abs($width / $height - $aspect_ratio) < 0.25 && abs($width - $frozen_width) < 0.001
+check outline [expr {abs($width - $aspect_ratio * $height) <= $site_width && abs($width - $frozen_width) < 0.001
                      && abs($height - $frozen_height) < 0.001}] \
-  [format "%.3f x %.3f um, %.2f:1, frozen at %.3f x %.3f um" $width $height [expr {$width / $height}] \
+  [format "%.3f x %.3f um, %.4f:1, frozen at %.3f x %.3f um" $width $height [expr {$width / $height}] \
      $frozen_width $frozen_height]
 set lane_width [expr {($width - $middle_width) / $lanes}]
 
@@ -168,9 +176,19 @@ check halos [expr {$bad_rows == 0 && $bad_cells == 0}] \
 lassign [macro_keepout_area $boxes $macro_halo [list $core_x0 $core_y0 $core_x1 $core_y1]] macro_area halo_area
 set free_area [expr {$width * $height - $macro_area - $halo_area}]
 set utilisation [expr {$cell_area / $free_area}]
-check utilisation [expr {abs($utilisation - $target_utilisation) <= 0.05}] \
-  [format "%.1f%% (%d cells, %.1f um2 over %.1f um2 free; target %.0f%%)" [expr {100 * $utilisation}] \
-     $cell_count $cell_area $free_area [expr {100 * $target_utilisation}]]
+# The netlist and the placed design are held to the target, within half the step between neighbouring 5:1
+# outlines. The routed figure is given only, as the tree and hold repair add to it.
+set utilisation_detail [format "%s %.1f%% (%d cells, %.1f um2 over %.1f um2 free; target %.0f%%)" $stage \
+                          [expr {100 * $utilisation}] $cell_count $cell_area $free_area [expr {100 * $target_utilisation}]]
+if {$stage eq "routed"} {
+  puts "INFO utilisation: $utilisation_detail"
+} else {
+  check utilisation [expr {abs($utilisation - $target_utilisation) <= 0.025}] $utilisation_detail
+}
+if {$stage eq "netlist"} {
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
 
 # pins: edge, place and layer
 proc pin_place {name} {

@@ -87,6 +87,11 @@ min = 100
 figure = "bench_bin_update_cycles"
 max = 10
 
+# outline fixed at RTL freeze: 5:1 at 62% utilisation, 464.4 x 92.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 43134
+
 # SRAM power for static IR analysis, per instance
 [power.macro_mw]
 fakeram_256x64 = 3.0
