@@ -93,6 +93,9 @@ foreach {pin root} $macro_clocks {
 }
 detailed_placement
 
+source $flow_dir/scan_leaf_order.tcl
+source $flow_dir/macro_clock_lift.tcl
+
 # port budgets now count from the tree
 set clock_tree_built 1
 read_sdc $sdc_file

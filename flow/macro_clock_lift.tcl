@@ -1,0 +1,28 @@
+# SRAM clocks moved up the tree, once it is built
+#
+# Each SRAM hangs on a clock buffer of its own at the depth of the registers. The SRAMs need 50 ps of hold at
+# every input, and their data and address come from registers at that depth or behind clock gates, so each
+# such pin took two or more hold buffers. Fed from a net higher in the tree, the SRAMs are clocked about one
+# buffer earlier, which their input paths have the setup slack for.
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+set lifted 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_macro* [$inst getName]]} {
+    set pin [$inst findITerm A]
+    set above [tree_net_above [$pin getNet] $macro_clock_lift]
+    $pin disconnect
+    $pin connect $above
+    incr lifted
+  }
+}
+utl::report "SRAM clock buffers moved up $macro_clock_lift levels: $lifted"
