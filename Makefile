@@ -324,7 +324,10 @@ signoff-layout: $(FINAL_LAYOUT)
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR) --only placement,macros,grid,routing,antenna --out $(FLOW_DIR)/signoff_layout
 
 # the routed design's constraints, layout and slack, as CI judges them
-SIGNOFF_ROUTED := constrained,sdc,exceptions,placement,macros,grid,routing,slack
+# The constraint checks (constrained, sdc, exceptions) take over half an hour on the routed design, so CI
+# takes them from the early run, and the layout flow's final checks fail on unconstrained endpoints and on
+# constraints that name nothing. make signoff runs them all.
+SIGNOFF_ROUTED := placement,macros,grid,routing,slack
 
 signoff-routed: $(FINAL_LAYOUT)
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR) --only $(SIGNOFF_ROUTED) --out $(BUILD)/signoff/routed
@@ -336,23 +339,25 @@ SIGNOFF_JOBS ?= 6
 signoff-function:
 	signoff run $(CONFIG) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
-# floorplan, scan and Vt targets on a layout: $(call check_layout,DEF,LOG)
+# floorplan, scan and Vt targets on a layout: $(call check_layout,DEF,LOG,STAGE)
 define check_layout
-CHECK_DEF=$(1) $(TARGET_LIMITS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+CHECK_DEF=$(1) CHECK_STAGE=$(3) $(TARGET_LIMITS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
   > $(2) 2>&1 || { grep -E '^FAIL|passed' $(2); exit 1; }
-@grep -E 'passed, [0-9]+ failed' $(2)
+@grep -E '^INFO|^(PASS|FAIL) utilisation|passed, [0-9]+ failed' $(2)
 endef
 
 check-floorplan: $(EARLY_LAYOUT)
-	$(call check_layout,$(EARLY_LAYOUT),$(FLOW_DIR)/check_floorplan.log)
+	$(call check_layout,$(FLOW_DIR)/scan_swap.def,$(FLOW_DIR)/check_netlist.log,netlist)
+	$(call check_layout,$(EARLY_LAYOUT),$(FLOW_DIR)/check_floorplan.log,placed)
 
 # the same on the routed design, with the clock targets
 check-targets: $(FINAL_LAYOUT) clock-report
-	$(call check_layout,$(FINAL_LAYOUT),$(FLOW_DIR)/check_routed.log)
+	$(call check_layout,$(FINAL_LAYOUT),$(FLOW_DIR)/check_routed.log,routed)
 
 # each target check once on a layout with a fault of its kind, on which that target must fail
 BAD_DIR := $(BUILD)/bad_layouts
-BAD_KINDS := utilisation slvt pins chains clock
+BAD_KINDS := outline utilisation slvt pins chains clock
+bad_targets_outline := outline
 bad_targets_utilisation := utilisation
 bad_targets_slvt := SLVT+share
 bad_targets_pins := pin+places pin+layers
@@ -376,7 +381,20 @@ check-targets-fail: $(EARLY_LAYOUT) $(FLOW_DIR)/cts.def
 	  done;) \
 	test $$failed -eq 0
 
-.PHONY: check-targets check-targets-fail
+# each final check of the layout flow once with a fault of its kind, on which the check must fail
+FINAL_FAULTS := sdc unrouted slack
+final-checks-fail: $(FINAL_LAYOUT)
+	@mkdir -p $(BAD_DIR)
+	@for fault in $(FINAL_FAULTS); do \
+	  cp $(FLOW_DIR)/finish.drc.rpt $(BAD_DIR)/final_$$fault.drc.rpt; \
+	  if FINAL_CHECK_FAULT=$$fault FINAL_CHECK_SPEF=$(FLOW_DIR)/finish.spef FLOW_IN=$(FLOW_DIR)/finish.odb \
+	    FLOW_OUT=$(BAD_DIR)/final_$$fault FLOW_THREADS=$(THREADS) \
+	    $(call run_layout_script,scripts/final_checks_fault.tcl,$(BAD_DIR)/final_$$fault.log); then \
+	    echo "final checks with fault $$fault: passed, which they must not"; exit 1; fi; \
+	  grep 'FAILED' $(BAD_DIR)/final_$$fault.log | sed "s/^/fault $$fault: /"; \
+	done
+
+.PHONY: check-targets check-targets-fail final-checks-fail
 
 # CI: every step runs even after one fails; a step that needs a failed one fails too
 CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench signoff-function signoff-routed
@@ -467,7 +485,12 @@ $(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def &: $(ECO_DIR)/target.v $(ECO
 	FLOW_IN=$(ECO_BASE) FLOW_OUT=$(ECO_LAYOUT_DIR)/eco ECO_NETLIST=$(ECO_DIR)/target.v FLOW_THREADS=$(THREADS) \
 	  $(call run_stage,flow/eco.tcl,$(ECO_LAYOUT_DIR)/eco.log)
 
-$(ECO_LAYOUT_DIR)/eco.gds: $(ECO_LAYOUT_DIR)/eco.def scripts/stream_gds.py
+# A stale except list would only show after an hour of sign-off, so the change stops here on one.
+$(ECO_LAYOUT_DIR)/except_checked: $(ECO_LAYOUT_DIR)/eco.def signoff/kazbek_ed_eco.toml scripts/check_eco_except.py
+	python3 scripts/check_eco_except.py signoff/kazbek_ed_eco.toml $(ECO_LAYOUT_DIR)/eco.removed.txt
+	@touch $@
+
+$(ECO_LAYOUT_DIR)/eco.gds: $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/except_checked scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $< $@ > $(ECO_LAYOUT_DIR)/stream_gds.log 2>&1 || { tail -n 3 $(ECO_LAYOUT_DIR)/stream_gds.log; exit 1; }
 
 eco: $(ECO_LAYOUT_DIR)/eco.gds

@@ -37,3 +37,5 @@ report_checks -path_delay min -scenes $hold_corner -group_path_count 2 -format f
 report_clock_skew -scenes $lib_corner
 report_clock_skew -scenes $hold_corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source $flow_dir/final_checks.tcl

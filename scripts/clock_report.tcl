@@ -32,6 +32,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# The timer passes no rising edge through a clock gate whose test enable is held at 1, as in shift, and the
+# registers behind it would have no clock. Such a gate is transparent on the same clock arc, so test_mode,
+# which drives only the gates' test enables in the clock network, is left free here.
+if {[file rootname [file tail $sdc_file]] eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 # wires: extracted when routed, else estimated as the tree stage does
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
