@@ -29,12 +29,15 @@ foreach inst [$block getInsts] {
     dict set new_names [$inst getName] 1
   }
 }
+set removed_file [open $::env(FLOW_OUT).removed.txt w]
 foreach name [dict keys $base_status] {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
     utl::report "removed $name"
+    puts $removed_file $name
   }
 }
+close $removed_file
 utl::report "cells added [llength $new_cells], removed $removed"
 
 # New cells find room among the base cells, which are locked so that none of them moves.

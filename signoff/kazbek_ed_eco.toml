@@ -20,12 +20,13 @@ gds = "$eco/layout/eco.gds"
 [frozen]
 start = "$base/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
 except = [
   "g_lane*.u_lane.u_stop.overflow*",
   "_127911_", "_127917_", "_127931_", "_127940_", "_127951_", "_127961_", "_127967_",
-  "hold34996", "hold35769", "hold35986", "hold36971",
+  "remap13418",
 ]
-reason = "the sticky overflow registers are new sinks of existing leaves; the gates they replace and four hold buffers on rewired nets are removed"
+reason = "the sticky overflow registers are new sinks of existing leaves; the gates they replace and a repair buffer on a rewired net are removed. Signals stay on M2 to M7, so V7 to M9 carry the power grid alone and must stay as they were"
 
 [[mode]]
 name = "func"
