@@ -304,8 +304,10 @@ WHOLE_JOBS ?= 4
 SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail scan-flush reset-x equiv-final \
   signoff-eco
 
+# Each whole run ends with its worst paths: five setup paths at SS in func and five hold paths at FF each mode.
 signoff-base: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
-	signoff run $(CONFIG) -D layout=$(FLOW_DIR) -j $(WHOLE_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) -D layout=$(FLOW_DIR) -j $(WHOLE_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	  python3 scripts/signoff_paths.py $(BUILD)/signoff/kazbek_ed --text || status=1; exit $$status
 
 signoff:
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -509,72 +511,109 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/patched
 # the whole sign-off of the late change, in a folder of its own
 signoff-eco: $(ECO_LAYOUT_DIR)/eco.gds $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_DIR)/design.json
 	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) -j $(WHOLE_JOBS) \
-	  $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
+	  $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff; status=$$?; \
+	  python3 scripts/signoff_paths.py $(ECO_DIR)/signoff --text || status=1; exit $$status
 
 .PHONY: eco-rtl eco eco-frozen signoff-eco signoff-base
 
-# hand-off views of the routed block for chip integration, in build/handoff: GDS, abstract LEF, netlist, Liberty
-# and SPEF at each corner, the constraints of both modes and the PHY pin order
+# hand-off views of both revisions for chip integration, each in build/handoff/REVISION: the routed database
+# (.odb and .def), GDS, abstract LEF, netlist, Liberty and SPEF at each corner, the constraints of both modes and
+# the PHY pin order; and in build/handoff the PHY black box that faces the south edge
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_LAYOUT := $(FLOW_DIR)/finish.odb
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/kazbek_ed,.gds .lef .v _func.sdc _shift.sdc _phy_pins.txt) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kazbek_ed_$(corner).lib $(HANDOFF_DIR)/kazbek_ed_$(corner).spef)
-
-$(HANDOFF_DIR) $(HANDOFF_WORK):
-	@mkdir -p $@
-
-$(HANDOFF_DIR)/kazbek_ed.gds: $(FLOW_DIR)/finish.gds | $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/kazbek_ed.v: $(HANDOFF_LAYOUT) | $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/finish.v $@
-
-# ASAP7 has one set of RC rules, so every corner takes the same extraction.
-$(HANDOFF_DIR)/kazbek_ed_%.spef: $(HANDOFF_LAYOUT) | $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/finish.spef $@
-
-$(HANDOFF_DIR)/kazbek_ed_%.sdc: $(HANDOFF_LAYOUT) constraints/%.sdc constraints/kazbek_ed.sdc scripts/write_constraints.tcl \
-  flow/settings.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
-	CONSTRAINTS_MODE=$* CONSTRAINTS_OUT=$@ VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_SPEF=$(FLOW_DIR)/finish.spef FLOW_THREADS=$(THREADS) \
-	  $(call run_layout_script,scripts/write_constraints.tcl,$(HANDOFF_WORK)/constraints_$*.log)
-
-$(HANDOFF_DIR)/kazbek_ed_phy_pins.txt: $(FINAL_LAYOUT) scripts/phy_pin_order.py | $(HANDOFF_DIR)
-	python3 scripts/phy_pin_order.py $< $@
+HANDOFF_REVISIONS := base eco
+handoff_layout_base := $(FLOW_DIR)/finish
+handoff_layout_eco := $(ECO_LAYOUT_DIR)/eco
+# the netlist and parasitics that the last stage of each revision writes beside its database
+$(FLOW_DIR)/finish.v $(FLOW_DIR)/finish.spef: $(FLOW_DIR)/finish.odb ;
+$(ECO_LAYOUT_DIR)/eco.v $(ECO_LAYOUT_DIR)/eco.spef: $(ECO_LAYOUT_DIR)/eco.odb ;
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/kazbek_ed,.odb .def .gds .lef .v _func.sdc _shift.sdc _phy_pins.txt) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/kazbek_ed_$(corner).lib $(HANDOFF_DIR)/$(1)/kazbek_ed_$(corner).spef)
+PHY_VIEWS := $(HANDOFF_DIR)/kazbek_ed_phy.lef $(HANDOFF_DIR)/kazbek_ed_phy.v
+HANDOFF_VIEWS := $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_views,$(revision))) $(PHY_VIEWS)
 
 # The timing views are written from the delivered constraints without their driving cell, which the model
-# would count into every arc.
-$(HANDOFF_WORK)/model_func.sdc: $(HANDOFF_DIR)/kazbek_ed_func.sdc | $(HANDOFF_WORK)
-	grep -v '^set_driving_cell' $< > $@
+# would count into every arc. ASAP7 has one set of RC rules, so every corner takes the same extraction.
+define handoff_revision
+$(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/$(1)/work:
+	@mkdir -p $$@
 
-define handoff_corner
-$(HANDOFF_DIR)/kazbek_ed_$(1).lib $(2) &: $(HANDOFF_LAYOUT) $(HANDOFF_WORK)/model_func.sdc scripts/write_timing_view.tcl \
-  flow/settings.tcl | $(HANDOFF_DIR)
-	VIEW_CORNER=$(1) VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_SPEF=$(FLOW_DIR)/finish.spef VIEW_SDC=$(HANDOFF_WORK)/model_func.sdc \
-	  VIEW_LIBERTY=$(HANDOFF_DIR)/kazbek_ed_$(1).lib VIEW_LEF=$(2) FLOW_THREADS=$(THREADS) \
-	  $$(call run_layout_script,scripts/write_timing_view.tcl,$(HANDOFF_WORK)/view_$(1).log)
+$(HANDOFF_DIR)/$(1)/kazbek_ed.%: $(2).% | $(HANDOFF_DIR)/$(1)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/kazbek_ed_%.spef: $(2).spef | $(HANDOFF_DIR)/$(1)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/kazbek_ed_%.sdc: $(2).odb $(2).spef constraints/%.sdc constraints/kazbek_ed.sdc \
+  scripts/write_constraints.tcl flow/settings.tcl | $(HANDOFF_DIR)/$(1)/work
+	CONSTRAINTS_MODE=$$* CONSTRAINTS_OUT=$$@ VIEW_LAYOUT=$(2).odb VIEW_SPEF=$(2).spef FLOW_THREADS=$(THREADS) \
+	  $$(call run_layout_script,scripts/write_constraints.tcl,$(HANDOFF_DIR)/$(1)/work/constraints_$$*.log)
+
+$(HANDOFF_DIR)/$(1)/kazbek_ed_phy_pins.txt: $(2).def scripts/phy_pin_order.py | $(HANDOFF_DIR)/$(1)
+	python3 scripts/phy_pin_order.py $$< $$@
+
+$(HANDOFF_DIR)/$(1)/work/model_func.sdc: $(HANDOFF_DIR)/$(1)/kazbek_ed_func.sdc | $(HANDOFF_DIR)/$(1)/work
+	grep -v '^set_driving_cell' $$< > $$@
 endef
 
-# one session a corner, the abstract with the first
-$(eval $(call handoff_corner,$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_DIR)/kazbek_ed.lef))
-$(foreach corner,$(wordlist 2,$(words $(HANDOFF_CORNERS)),$(HANDOFF_CORNERS)),$(eval $(call handoff_corner,$(corner),)))
+# one session a corner, the abstract with the first: $(call handoff_corner,REVISION,LAYOUT,CORNER,LEF)
+define handoff_corner
+$(HANDOFF_DIR)/$(1)/kazbek_ed_$(3).lib $(4) &: $(2).odb $(2).spef $(HANDOFF_DIR)/$(1)/work/model_func.sdc \
+  scripts/write_timing_view.tcl flow/settings.tcl | $(HANDOFF_DIR)/$(1)
+	VIEW_CORNER=$(3) VIEW_LAYOUT=$(2).odb VIEW_SPEF=$(2).spef VIEW_SDC=$(HANDOFF_DIR)/$(1)/work/model_func.sdc \
+	  VIEW_LIBERTY=$(HANDOFF_DIR)/$(1)/kazbek_ed_$(3).lib VIEW_LEF=$(4) FLOW_THREADS=$(THREADS) \
+	  $$(call run_layout_script,scripts/write_timing_view.tcl,$(HANDOFF_DIR)/$(1)/work/view_$(3).log)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),\
+  $(eval $(call handoff_revision,$(revision),$(handoff_layout_$(revision))))\
+  $(eval $(call handoff_corner,$(revision),$(handoff_layout_$(revision)),$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_DIR)/$(revision)/kazbek_ed.lef))\
+  $(foreach corner,$(wordlist 2,$(words $(HANDOFF_CORNERS)),$(HANDOFF_CORNERS)),\
+    $(eval $(call handoff_corner,$(revision),$(handoff_layout_$(revision)),$(corner),))))
+
+# The PHY black box is drawn from the base; the late change keeps every pin, and the check below holds both.
+$(PHY_VIEWS) &: $(FLOW_DIR)/finish.def scripts/phy_blackbox.py | $(HANDOFF_DIR)/base
+	python3 scripts/phy_blackbox.py $< $(PHY_VIEWS)
 
 handoff: $(HANDOFF_VIEWS)
 
-# the views read back by the open timer, one corner or mode a session: pins of LEF, Liberty and netlist with a
-# small top around the block, and the netlist with its parasitics and each mode's constraints
-handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check_handoff_netlist.tcl tests/handoff_top.v | $(HANDOFF_WORK)
-	@for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=tests/handoff_top.v CHECK_CORNER=$$corner openroad -no_init -no_splash -exit \
-	    -threads $(THREADS) scripts/check_handoff_views.tcl > $(HANDOFF_WORK)/check_$$corner.log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|Error|[0-9]+ passed)' $(HANDOFF_WORK)/check_$$corner.log | sed "s/^/$$corner: /"; \
-	  test $$status -eq 0 || exit 1; \
+# each revision's views read back by the open timer, one corner or mode a session: pins of LEF, Liberty and
+# netlist with a small top around the block, the netlist with its parasitics and each mode's constraints, and
+# the PHY black box abutted to the block
+TECH_LEF := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+phy_check = python3 scripts/check_abutment.py --block-lef $(HANDOFF_DIR)/$(1)/kazbek_ed.lef \
+  --phy-lef $(HANDOFF_DIR)/kazbek_ed_phy.lef --block-verilog $(HANDOFF_DIR)/$(1)/kazbek_ed.v \
+  --phy-verilog $(HANDOFF_DIR)/kazbek_ed_phy.v --order $(HANDOFF_DIR)/$(1)/kazbek_ed_phy_pins.txt \
+  --tech-lef $(TECH_LEF) --work $(HANDOFF_DIR)/$(1)/work
+# Yosys only warns when a port width differs, so -e makes that warning an error.
+phy_elaborate = read_verilog -lib $(HANDOFF_DIR)/$(1)/kazbek_ed.v; read_verilog -lib $(HANDOFF_DIR)/kazbek_ed_phy.v; \
+  read_verilog tests/phy_top.v; hierarchy -check -top phy_top; check -assert
+
+handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check_handoff_netlist.tcl tests/handoff_top.v \
+  scripts/check_abutment.py tests/phy_top.v
+	@for revision in $(HANDOFF_REVISIONS); do \
+	  work=$(HANDOFF_DIR)/$$revision/work; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_DIR=$(HANDOFF_DIR)/$$revision HANDOFF_TOP=tests/handoff_top.v CHECK_CORNER=$$corner openroad -no_init \
+	      -no_splash -exit -threads $(THREADS) scripts/check_handoff_views.tcl > $$work/check_$$corner.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|Error|[0-9]+ passed)' $$work/check_$$corner.log | sed "s/^/$$revision $$corner: /"; \
+	    test $$status -eq 0 || exit 1; \
+	  done; \
+	  for mode in func shift; do \
+	    HANDOFF_DIR=$(HANDOFF_DIR)/$$revision CHECK_MODE=$$mode openroad -no_init -no_splash -exit -threads $(THREADS) \
+	      scripts/check_handoff_netlist.tcl > $$work/check_$$mode.log 2>&1 || { tail -n 3 $$work/check_$$mode.log; exit 1; }; \
+	    grep -E '^(Found|worst slack)' $$work/check_$$mode.log | sed "s/^/$$revision $$mode: /"; \
+	  done; \
 	done
-	@for mode in func shift; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) CHECK_MODE=$$mode openroad -no_init -no_splash -exit -threads $(THREADS) \
-	    scripts/check_handoff_netlist.tcl > $(HANDOFF_WORK)/check_$$mode.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/check_$$mode.log; exit 1; }; \
-	  grep -E '^(Found|worst slack)' $(HANDOFF_WORK)/check_$$mode.log | sed "s/^/$$mode: /"; \
-	done
+	@$(foreach revision,$(HANDOFF_REVISIONS),\
+	  $(call phy_check,$(revision)) > $(HANDOFF_DIR)/$(revision)/work/abutment.log \
+	    || { grep FAIL $(HANDOFF_DIR)/$(revision)/work/abutment.log; exit 1; }; \
+	  grep -E 'passed, [0-9]+ failed' $(HANDOFF_DIR)/$(revision)/work/abutment.log | sed 's/^/$(revision) abutment: /'; \
+	  yosys -q -e Resizing -l $(HANDOFF_DIR)/$(revision)/work/elaborate.log -p '$(call phy_elaborate,$(revision))' \
+	    || exit 1; echo "$(revision) top with the PHY black box: elaborated";)
+	@# A copy of the PHY view with two pins swapped must fail the order check.
+	@$(call phy_check,base) --swap-demo $(HANDOFF_DIR)/base/work/kazbek_ed_phy_swapped.lef \
+	  > $(HANDOFF_DIR)/base/work/swap_demo.log; status=$$?; grep '^FAIL' $(HANDOFF_DIR)/base/work/swap_demo.log \
+	  | sed 's/^/two pins swapped: /'; test $$status -eq 1 && grep -q '^FAIL same order along x' $(HANDOFF_DIR)/base/work/swap_demo.log
 
 .PHONY: handoff handoff-check
