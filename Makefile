@@ -301,8 +301,8 @@ signoff-early: $(EARLY_LAYOUT)
 # record check compares later runs with. A whole run took up to 36 GB at 4 jobs.
 SIGNOFF_FLAGS ?=
 WHOLE_JOBS ?= 4
-SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail scan-flush reset-x equiv-final \
-  signoff-eco
+SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail final-checks-fail scan-flush reset-x \
+  equiv-final eco-grid signoff-eco handoff-check
 
 # Each whole run ends with its worst paths: five setup paths at SS in func and five hold paths at FF each mode.
 signoff-base: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
@@ -497,6 +497,14 @@ $(ECO_LAYOUT_DIR)/eco.gds: $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/except_ch
 
 eco: $(ECO_LAYOUT_DIR)/eco.gds
 
+# The sign-off's [frozen] table compares V7 to M9, which only the grid uses; this compares every supply
+# shape and via of the two layouts, and a copy with one strap moved must fail it.
+eco-grid: $(ECO_LAYOUT_DIR)/eco.def $(FINAL_LAYOUT) scripts/compare_supply.py
+	python3 scripts/compare_supply.py $(FINAL_LAYOUT) $(ECO_LAYOUT_DIR)/eco.def | tail -n 1
+	@if python3 scripts/compare_supply.py $(FINAL_LAYOUT) $(ECO_LAYOUT_DIR)/eco.def --demo-moved-strap \
+	  > $(ECO_DIR)/grid_moved_strap.log; then echo "a moved strap passed the grid comparison"; exit 1; fi
+	@grep -E '^demonstration|differs' $(ECO_DIR)/grid_moved_strap.log
+
 # what the change left of the base, with its equivalence to the changed RTL
 eco-frozen: $(ECO_LAYOUT_DIR)/eco.def
 	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) --only frozen,equiv --out $(ECO_DIR)/signoff_frozen
@@ -514,7 +522,7 @@ signoff-eco: $(ECO_LAYOUT_DIR)/eco.gds $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_DIR)/d
 	  $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff; status=$$?; \
 	  python3 scripts/signoff_paths.py $(ECO_DIR)/signoff --text || status=1; exit $$status
 
-.PHONY: eco-rtl eco eco-frozen signoff-eco signoff-base
+.PHONY: eco-rtl eco eco-frozen eco-grid signoff-eco signoff-base
 
 # hand-off views of both revisions for chip integration, each in build/handoff/REVISION: the routed database
 # (.odb and .def), GDS, abstract LEF, netlist, Liberty and SPEF at each corner, the constraints of both modes and
