@@ -1,13 +1,43 @@
 Kazbek-ED integration notes
 ===========================
 
-``kazbek_ed`` is delivered as one hardened ASAP7 block of 474.768 x 92.880
+``kazbek_ed`` is delivered as one hardened ASAP7 block of 464.4 x 92.88
 um. The PHY abuts its south edge and the packet fabric its north edge, and
 the clock, reset and test pins are in the middle of the west edge. Signals
 route inside the block on M2 to M7, and the supply grid reaches up to M8
-and M9, whose straps are the block's supply pins. ``make handoff`` writes
-the views below into ``build/handoff`` from the routed design, and ``make
-handoff-check`` reads them back.
+and M9, whose straps are the block's supply pins.
+
+Two revisions ship. The base is the frozen RTL laid out by the flow. The
+late change (the overflow change) is the base with the patches of
+``eco/``, made on the routed base by ``make eco`` (``flow/eco.tcl``, with
+the target netlist from ``scripts/eco_netlist.py``) rather than laid out
+again. Both have the same outline, pins, pin order, clock tree, placement
+of every base cell and power grid. They differ at the ports in one
+register bit and in the bin format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Late change
+   * - ``LANE_STATE`` bit 7
+     - Reserved, reads 0
+     - Sticky overflow: set when a counted dwell sets bit 63 of one of the
+       lane's bins, cleared by a main reset and by ``START_SWEEP``
+   * - Bin word bit 63
+     - Always 0 (the count wraps at 2^48)
+     - Set by a carry out of bit 47; the bin is then not written again
+       until the next sweep set, and the fit skips it
+   * - Registers
+     - 22,474 flops
+     - 8 more (``u_stop.overflow`` of each lane), each on its lane's
+       existing clock leaf and scan chain, behind ``read_data[7]``
+
+``eco/README.rst`` gives the change in full. ``make handoff`` writes the
+views below for each revision into ``build/handoff/base`` and
+``build/handoff/eco``, and the PHY black box into ``build/handoff``.
+``make handoff-check`` reads all of them back.
 
 Views
 -----
@@ -15,8 +45,10 @@ Views
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - File (in each revision's folder)
      - Content
+   * - ``kazbek_ed.odb``, ``kazbek_ed.def``
+     - Routed database, and the same as DEF
    * - ``kazbek_ed.gds``
      - Merged layout with the kit's cells and the SRAM macros
    * - ``kazbek_ed.lef``
@@ -31,6 +63,17 @@ Views
      - The block's own constraints in functional and scan shift mode
    * - ``kazbek_ed_phy_pins.txt``
      - Order of the PHY pins along the south edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (in ``build/handoff``)
+     - Content
+   * - ``kazbek_ed_phy.lef``
+     - Black box of the PHY: a 464.4 x 21.6 um abstract whose north-edge
+       pins face the block's 1,264 south pins
+   * - ``kazbek_ed_phy.v``
+     - Its ports, with the block's PHY buses in the other direction
 
 The ASAP7 platform has one set of RC rules, so the three SPEF files hold
 the same extraction under the name of each corner.
@@ -122,25 +165,31 @@ uncertainty to the port checks. ``scan_en`` was left free while the views
 were written, so the scan inputs have their checks against their clock,
 and ``scan_en`` and ``test_mode`` have no arcs at all.
 
-The figures in this section and the next come from the views of the
-frozen base, written by ``make handoff`` (``runs/handoff.rst``, Frozen
-base).
+The figures in this section and the next come from the views of the base
+at 464.4 x 92.88 um, written by ``make handoff`` (``runs/handoff.rst``,
+Both revisions).
 
-.. list-table:: Clock insertion in the views (ps, sharp input edge)
+.. list-table:: Clock insertion and minimum period in the views (ps, sharp input edge)
    :header-rows: 1
 
-   * - Clock
+   * - Figure
      - SS
      - TT
      - FF
-   * - ``clk_main``
-     - 307 to 353
-     - 237 to 270
-     - 195 to 224
-   * - ``clk_fabric``
-     - 212 to 229
-     - 164 to 177
-     - 136 to 149
+   * - ``clk_main`` insertion, base
+     - 263 to 329
+     - 207 to 255
+     - 175 to 214
+   * - ``clk_main`` minimum period, base
+     - 622.7
+     - 452.6
+     - 375.0
+   * - ``clk_main`` minimum period, late change
+     - 641.2
+     - 468.6
+     - 385.0
+
+The late change's insertion is the base's within 0.1 ps.
 
 Every check and clock-to-output arc counts from the block's clock pin and
 includes this insertion. The views give the insertion as clock tree path
@@ -164,19 +213,19 @@ no file sourced from outside. The port budgets count from the mean clock
 arrival at the block's registers. The routed layout gives that arrival
 through a reference pin, the register nearest the mean at all three
 corners, and each file names it together with the mean arrival at SS, TT
-and FF (336, 258 and 214 ps on ``clk_main``). A budget that is a share of
+and FF (318, 244 and 202 ps on ``clk_main`` in both revisions). A budget that is a share of
 the period is written as a number, with its formula in a comment above
 it.
 
-PHY pin order
--------------
+PHY pin order and black box
+---------------------------
 
-A black-box view of the PHY must have its north-edge pins in the order of
-``kazbek_ed_phy_pins.txt``, so that the two abut without crossing wires.
-The file lists the 1,264 south-edge pins from west to east, one a line,
-after one header line. Each line holds the lane, the position within the
-lane (0 to 157), the pin, its layer and the x of its centre in um from the
-block's west edge:
+The PHY's north-edge pins must face the block's south-edge pins, so that
+the two abut without crossing wires. ``kazbek_ed_phy_pins.txt`` lists the
+1,264 south-edge pins from west to east, one a line, after one header
+line. Each line holds the lane, the position within the lane (0 to 157),
+the pin, its layer and the x of its centre in um from the block's west
+edge:
 
 .. code-block:: text
 
@@ -185,11 +234,24 @@ block's west edge:
    0 1 phy_eye_data[0] M7 0.976
    0 2 phy_main_data[1] M5 1.308
 
-Within lane n, main and eye bit i stand side by side for bits 72n to
-72n+71, followed by ``phy_lane_ready[n]``, the six ``phy_eye_phase`` and
-the seven ``phy_eye_threshold`` bits of the lane, lowest bit first. The
-pins are about 0.32 um apart, but not on an exact grid, because no pin
-sits under a supply strap of its own layer. Lanes 0 to 3 cover x = 0.7 to
-206.7 um and lanes 4 to 7 x = 268.0 to 474.1 um, with the middle column
-between them free of pins. ``scripts/phy_pin_order.py`` writes the file
-from the routed DEF and stops if a lane is out of order or incomplete.
+Within lane n, main and eye bit i stand mostly side by side for bits 72n
+to 72n+71, and the lane's ``phy_lane_ready``, six ``phy_eye_phase`` and
+seven ``phy_eye_threshold`` bits follow. A pin moves to the nearest free
+track where a supply strap of its own layer covers its place, so a few
+neighbours trade places (lane 0's ``phy_eye_phase[0]`` stands just west
+of ``phy_lane_ready[0]``); the file, not this description, is the order.
+Lanes 0 to 3 cover x = 0.7 to 201.6 um and lanes 4 to 7 x = 262.9 to
+463.8 um, with the middle column between them free of pins.
+``scripts/phy_pin_order.py`` writes the file from the routed DEF and stops
+if a lane is incomplete.
+
+``kazbek_ed_phy.lef`` is drawn from the routed base by
+``scripts/phy_blackbox.py``: each PHY pin has the layer, x extent and
+depth of its block pin on the PHY's north edge, with the direction
+reversed, and the rest of the PHY is obstructed. Placed directly below
+the block, each PHY pin touches its block pin. ``make handoff-check``
+abuts it to each revision's LEF with ``scripts/check_abutment.py``, which
+checks that every pin faces its partner on the same layer with no pin
+left over, that the order along x is the same, and that the Verilog ports
+match, and elaborates ``tests/phy_top.v``, which joins the two by port
+name. It also requires a copy with two pins swapped to fail.

@@ -121,3 +121,56 @@ handoff-check`` at 4 threads, in 2 minutes, and read back the same way.
      - 336 / 258 / 214
 
 The 162 drivers without parasitics are the same unloaded adder outputs and Q-table read bits.
+
+Both revisions
+--------------
+
+The views were written for the base at 464.4 x 92.88 um (``runs/closure.rst``) and for the late change
+made on it by ``make eco``, each into its own folder, with ``make handoff handoff-check`` at 4 threads
+in 6 minutes. The PHY black box was drawn once from the base and abutted to both.
+
+.. code-block:: text
+
+   base SS: 25 passed, 0 failed
+   base TT: 25 passed, 0 failed
+   base FF: 25 passed, 0 failed
+   base func: worst slack max 54.93
+   base func: worst slack min 25.08
+   base shift: worst slack max 438.02
+   eco SS: 25 passed, 0 failed
+   eco func: worst slack max 36.79
+   eco func: worst slack min 25.08
+   base abutment: 17 passed, 0 failed
+   eco abutment: 17 passed, 0 failed
+   base top with the PHY black box: elaborated
+   two pins swapped: FAIL same order along x, no crossing (position 0: block phy_main_data[0], PHY phy_main_data[1])
+
+.. list-table:: Figures of the views (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen base at 474.768 um
+     - Base at 464.4 um
+     - Late change
+   * - ``clk_main`` insertion at SS, sharp edge, shortest to longest
+     - 307 to 353
+     - 263 to 329
+     - 263 to 329
+   * - ``clk_main`` minimum period at SS
+     - 623.9
+     - 622.7
+     - 641.2
+   * - ``clk_main`` mean arrival in the delivered constraints, SS / TT / FF
+     - 336 / 258 / 214
+     - 318 / 244 / 202
+     - 318 / 244 / 202
+
+The shortest insertion fell by 44 ps because the SRAMs now hang one tree level higher, and the clock
+tree path arcs include their clock pins. The 148 drivers without parasitics are unloaded adder outputs
+and unused Q-table read bits, as before. The late change's minimum period is 18.5 ps longer than the
+base's, from the paths through its new gates; its setup slack stays positive.
+
+The abutment check placed the PHY abstract below each revision's LEF, found 1,264 pin pairs on the same
+layer touching at the shared edge in the same order along x, no pin left over, and the Verilog ports of
+both views equal to their LEF pins. A copy of the PHY LEF with ``phy_main_data[0]`` and ``[1]`` swapped
+failed three checks. The abstracts were not used in a place-and-route run of a top.
