@@ -416,6 +416,34 @@ A faulty packet has no effect, with one exception: a table load that runs
 past entry 255 keeps the entries written up to 255. The remaining beats
 of any faulty packet are taken and dropped up to its ``tlast``.
 
+Packet latency
+~~~~~~~~~~~~~~
+
+A packet's latency is counted from the rising edge of ``clk_fabric`` that
+takes its last beat, in cycles of the clock whose port shows the effect. A
+latency of L cycles means the effect is first on the port in the Lth cycle
+of that clock that begins after the edge. The figures hold for a packet
+that finds the block idle, with every packet before it acted on and every
+answer taken from ``m_axis``. Each packet FIFO passes its write pointer to
+the reading clock through a two-stage synchronizer, and a synchronizer
+that just misses a pointer change catches it one cycle of its own clock
+later, so each crossing can add one cycle to the minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Effect at the ports
+     - Latency
+   * - ``START_SWEEP``
+     - ``phy_eye_phase`` and ``phy_eye_threshold`` of a ``LOCKED`` lane
+       change to the first point
+     - 22 or 23 ``clk_main`` cycles for lanes 3 and 4, one more for each
+       lane further from the middle (25 or 26 for lanes 0 and 7)
+   * - ``READ`` of the global target
+     - ``m_axis_tvalid`` rises with the header beat
+     - 10 to 12 ``clk_fabric`` cycles at the nominal clocks
+
 Read targets
 ------------
 

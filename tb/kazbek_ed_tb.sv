@@ -14,6 +14,8 @@ package kazbek_tb_pkg;
     bit           sent;
     bit           abandoned;
     bit           optional;
+    longint       taken_main;
+    longint       taken_fabric;
   endclass
 
   typedef struct {
@@ -31,6 +33,10 @@ module kazbek_ed_tb;
 
   localparam int LANES = 8;
   localparam int MACRO_INSTANCES = 26;
+
+  // packet latencies at the nominal clocks, from the edge that takes the last beat
+  localparam int SWEEP_START_CYCLES = 22;
+  localparam int READ_ANSWER_CYCLES = 10;
 
   // ports
   logic                clk_main;
@@ -87,6 +93,8 @@ module kazbek_ed_tb;
   // bench state
   longint main_cycle = 0;
   longint fabric_cycle = 0;
+  longint main_rises = 0;
+  longint fabric_rises = 0;
   bit     powered = 0;
   bit     main_window = 0;
   int     main_low_edges = 0;
@@ -192,6 +200,11 @@ module kazbek_ed_tb;
   longint      change_cycles [LANES][$];
   logic [12:0] change_settings [LANES][$];
 
+  // The next change of a lane's outputs, in clk_main rises. A negedge of clk_main may or may not be
+  // seen at time 0, so main_cycle can be one ahead of them.
+  bit          move_armed [LANES];
+  longint      move_rise [LANES];
+
   // disturbances scheduled from point changes
   bit          disturb_on = 0;
   int          disturb_spacing = 8;
@@ -215,6 +228,8 @@ module kazbek_ed_tb;
       phy_main_flips[lane] = '0;
       phy_jump[lane] = 0;
       last_setting[lane] = '0;
+      move_armed[lane] = 0;
+      move_rise[lane] = 0;
       injected[lane] = 0;
       hunt_word[lane] = 0;
       disturb_changes[lane] = 0;
@@ -293,6 +308,10 @@ module kazbek_ed_tb;
     threshold = phy_eye_threshold[7*lane +: 7];
     setting = {phase, threshold};
     setting_history[lane][main_cycle % 8] = setting;
+    if (move_armed[lane] && setting !== last_setting[lane]) begin
+      move_armed[lane] = 0;
+      move_rise[lane] = main_rises;
+    end
     if (track_points && setting !== last_setting[lane]) begin
       note_point_change(lane, setting);
     end
@@ -458,6 +477,20 @@ module kazbek_ed_tb;
     m_axis_tready = 1'b0;
   end
 
+  // Rising edges of both clocks. A packet keeps the counts at the edge that takes its last beat, where
+  // a clk_main edge at the same instant counts as a later one.
+  always @(posedge clk_main) begin
+    main_rises <= main_rises + 1;
+  end
+
+  always @(posedge clk_fabric) begin
+    fabric_rises <= fabric_rises + 1;
+    if (tx_current != null && s_axis_tvalid && s_axis_tready === 1'b1 && tx_index == tx_current.beats.size() - 1) begin
+      tx_current.taken_main = main_rises;
+      tx_current.taken_fabric = fabric_rises + 1;
+    end
+  end
+
   function automatic void first_beat_taken(tx_packet packet);
     if (verbose) begin
       $display("%0t: request %h, %0d beats", $realtime, packet.beats[0], packet.beats.size());
@@ -609,11 +642,18 @@ module kazbek_ed_tb;
     end
   endfunction
 
+  // fabric edge that raised m_axis_tvalid for the first beat of an answer
+  longint answer_rise = 0;
+  bit     valid_before = 0;
+
   always @(negedge clk_fabric) begin
     if (!rst_fabric_n) begin
       m_axis_tready = 1'b0;
       hold_valid = 0;
     end else begin
+      if (m_axis_tvalid === 1'b1 && !valid_before && rx_beats.size() == 0) begin
+        answer_rise = fabric_rises;
+      end
       if (hold_valid && powered) begin
         if (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== hold_beat) begin
           fail("m_axis beat changed or withdrawn before it moved");
@@ -630,6 +670,7 @@ module kazbek_ed_tb;
         end
       end
     end
+    valid_before = (m_axis_tvalid === 1'b1);
   end
 
   // ------------------------------------------------------------------
@@ -1094,11 +1135,47 @@ module kazbek_ed_tb;
     wait_locked(lanes);
   endtask
 
+  // The command goes into an idle block, and every locked lane whose outputs move is timed to its
+  // first point. The lanes next to the middle come first, each lane further out a cycle later. Every
+  // enabled lane with a live PHY has been locked by now, and a dead one waits for lock.
   task automatic start_sweep_tracked();
+    tx_packet    packet;
+    logic [12:0] start_setting [LANES];
+    logic [12:0] first_setting;
+    int          least;
+    int          cycles;
     wait_idle();
+    wait_main(64);
     clear_points();
+    start_setting = last_setting;
+    move_armed = '{default: 1};
     track_points = 1;
-    wait_packet(command(CMD_START_SWEEP));
+    packet = command(CMD_START_SWEEP);
+    wait_packet(packet);
+    wait_main(SWEEP_START_CYCLES + LANES);
+
+    // refused with an error: nothing moves
+    if (packet.answer != null) begin
+      return;
+    end
+
+    first_setting = {6'(grid_phase(model.swept_grid, 0)), 7'(grid_threshold(model.swept_grid, 0))};
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!model.lane_control[lane][0] || phy_dead[lane] != 0 || start_setting[lane] === first_setting) begin
+        continue;
+      end
+      least = SWEEP_START_CYCLES + ((lane < LANES / 2) ? LANES / 2 - 1 - lane : lane - LANES / 2);
+      if (move_armed[lane] || change_settings[lane].size() == 0) begin
+        fail($sformatf("lane %0d: outputs still at %h %0d cycles after START_SWEEP", lane, start_setting[lane],
+                       main_rises - packet.taken_main));
+        continue;
+      end
+      cycles = int'(move_rise[lane] - packet.taken_main);
+      if (change_settings[lane][0] !== first_setting || cycles < least || cycles > least + 1) begin
+        fail($sformatf("lane %0d: outputs at %h in cycle %0d after START_SWEEP, expected %h in cycle %0d or %0d", lane,
+                       change_settings[lane][0], cycles, first_setting, least, least + 1));
+      end
+    end
   endtask
 
   function automatic void set_targets(int first, int second);

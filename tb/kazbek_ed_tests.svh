@@ -402,6 +402,25 @@
     end
   endtask
 
+  // Global reads into an idle block. The header beat leaves a fixed number of fabric cycles after the
+  // request, and each of the two synchronizers may add one.
+  task automatic check_read_latency(int trials);
+    for (int trial = 0; trial < trials; trial++) begin
+      tx_packet packet;
+      int       cycles;
+      wait_idle();
+      wait_main(64 + $urandom % 8);
+      answer_rise = 0;
+      packet = read_request(4, 0, $urandom % 5, 1);
+      wait_packet(packet);
+      cycles = int'(answer_rise - packet.taken_fabric);
+      if (answer_rise == 0 || cycles < READ_ANSWER_CYCLES || cycles > READ_ANSWER_CYCLES + 2) begin
+        fail($sformatf("global read answered %0d fabric cycles after its request, expected %0d to %0d", cycles,
+                       READ_ANSWER_CYCLES, READ_ANSWER_CYCLES + 2));
+      end
+    end
+  endtask
+
   task automatic test_packets();
     logic [7:0] lanes;
     logic [63:0] beats[$];
@@ -520,6 +539,7 @@
     void'(command(CMD_RESYNC));
     void'(command(CMD_CLEAR_COUNTERS));
     wait_locked(lanes);
+    check_read_latency(24);
   endtask
 
   // ------------------------------------------------------------------
