@@ -144,3 +144,50 @@ their plusargs (``+test=NAME``).
        reset and drops beats only when it was set. A fabric reset resets
        the stream source as well, so the next beat is a header.
      - ``reset_main``, ``reset_fabric``, ``reset_min``
+   * - C1
+     - The frozen outline, 474.768 x 92.880 um, was 5.11:1. Its width came
+       from the area after the height was rounded down, and the area held
+       8% of planned growth that the definition of utilization leaves out.
+     - blocks sign-off
+     - The outline is the exact 5:1 nearest 62% for the netlist with its
+       scan flops, 464.4 x 92.88 um (59.7%, 60.8% placed). The floorplan
+       check holds 5:1 within a site and fails on the old width.
+     - ``make check-floorplan``, ``make check-targets-fail`` (``outline``);
+       ``runs/closure.rst``
+   * - C2
+     - About 12,400 hold buffers, 12% of the routed cells, and hold chains
+       that took setup on paths into the banks.
+     - costs area and timing
+     - Scan chains are reordered by clock leaf after the tree and the SRAMs
+       are clocked one tree level higher: 6,295 hold buffers. The PHY input
+       registers keep theirs, because clocking them ahead of the mean
+       breaks the skew and port-register targets.
+     - ``scripts/hold_classes.tcl``; ``runs/closure.rst``
+   * - C3
+     - No run record showed what limits setup and hold.
+     - hides the cause
+     - Each whole run of ``make signoff`` ends with the five worst setup
+       paths at SS in ``func`` and the five worst hold paths at FF in each
+       mode, with their kind.
+     - ``scripts/signoff_paths.py``; ``runs/closure.rst``,
+       ``runs/release.rst``
+   * - C4
+     - Two mutants survived: a one-stage inbound pointer synchronizer and a
+       changed round-robin order of the lane-bus arbiter.
+     - hides a fault
+     - The specification states the guarantees that the bench can see and
+       the bench checks them; what cannot be seen at the ports is listed.
+     - ``runs/mutants.rst``
+   * - C5
+     - The shift clock report saw 9,853 of 21,245 ``clk_main`` registers;
+       the README named a missing ``tests/cases/``; CI took 46 to 53 min,
+       35 of them in a constraint audit the specification does not list
+       for CI; the late change's except list named one build's cells and
+       only failed after an hour of sign-off.
+     - slows or hides checks
+     - The shift report leaves ``test_mode`` free, so clocks pass the gates
+       (21,245 registers). The README is corrected. CI takes the constraint
+       checks from the early run and the flow's own final checks. ``make
+       eco`` stops when the removed cells differ from the except list.
+     - ``make clock-report``, ``make final-checks-fail``, ``make eco``;
+       ``runs/closure.rst``, ``runs/release.rst``

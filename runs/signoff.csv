@@ -1,19 +1,19 @@
 name,figure,value
 kazbek_ed,bench_bin_update_cycles,8
 kazbek_ed,bench_compared_pct,100
-kazbek_ed,cell_area_um2,16006.8
-kazbek_ed,core_area_um2,44096.5
-kazbek_ed,die_area_um2,44096.5
+kazbek_ed,cell_area_um2,16009.1
+kazbek_ed,core_area_um2,43133.5
+kazbek_ed,die_area_um2,43133.5
 kazbek_ed,excepted_endpoints,624
 kazbek_ed,exceptions,8
-kazbek_ed,hold_slack_ns,0.007867
+kazbek_ed,hold_slack_ns,0.009578
 kazbek_ed,max_delays_ns,0.6776
 kazbek_ed,period_ns,0.6776
-kazbek_ed,power_mw,232.54
-kazbek_ed,setup_slack_ns,0.058622
+kazbek_ed,power_mw,233.203
+kazbek_ed,setup_slack_ns,0.062438
 kazbek_ed,synth_cells,80820
 kazbek_ed,timed_endpoints,93754
-kazbek_ed,wire_length_um,554749
+kazbek_ed,wire_length_um,577122
 kazbek_ed_eco,bench_bin_update_cycles,8
 kazbek_ed_eco,bench_compared_pct,100
 kazbek_ed_eco,cell_area_um2,16014.2
