@@ -88,3 +88,27 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0
      - 0
      - 30,844 base
+   * - `Closure at 464.4 x 92.88 um <closure.rst>`_
+     - whole sign-off of the base: PASS
+     - +62.4 (sign-off)
+     - 0
+     - +9.6 at FF
+     - 0 (global route)
+     - 0
+     - 30,846
+   * - `Mutants of the FIFO and the arbiter <mutants.rst>`_
+     - bench and mutant checks: 29 of 30 mutants caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `Late change on the 464.4 um base <closure.rst#late-change>`_
+     - whole sign-off of the late change: PASS
+     - +42.4 (sign-off)
+     - 0
+     - +9.6 at FF
+     - 0
+     - 0
+     - 30,854

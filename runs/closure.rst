@@ -275,6 +275,55 @@ endpoints, which the tree builder can give, or a faster adder map in synthesis; 
 Hold is limited by where repair stopped: every worst path sits at the flow's 10 ps hold margin, on short
 paths between neighbouring registers, so the sign-off figure follows the margin rather than a cause.
 
+Late change
+-----------
+
+``make eco`` on the new base first stopped on the configuration's stale except list, as it now must::
+
+    8 cells removed, 12 entries excepted
+      removed but not excepted: remap13418
+      excepted but not removed: hold34996
+    FAIL the [frozen] except list of signoff/kazbek_ed_eco.toml does not match the cells the change removed
+
+With the list regenerated, and V7 to M9 added to what ``[frozen]`` compares, ``make eco
+signoff-eco SIGNOFF_FLAGS=--record`` in the same clone took 54 minutes::
+
+    PASS  mutants      5 of 5 items passed, 3190 s
+    SIGNOFF PASS kazbek_ed_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Late change on the frozen base
+     - Late change on the 464.4 um base
+   * - Cells added, removed, moved, resized
+     - 72, 11, 0, 0
+     - 71, 8, 0, 0
+   * - Nets rerouted
+     - 258
+     - 243
+   * - Setup slack, ``func`` at SS
+     - +53.9 ps
+     - +42.4 ps
+   * - Hold slack at FF
+     - +4.7 ps
+     - +9.6 ps
+   * - IR drop, power (estimates)
+     - 2.80%, 232.6 mW
+     - 2.73%, 233.2 mW
+
+The eight new registers hang on existing leaf nets of ``clk_main`` and follow ``read_data[7]`` in their
+lane's chain. ``make eco-grid`` found every supply shape and via of the change equal to the base's, and
+failed on a copy with one M5 strap moved 1 um. The late change's worst setup path is new::
+
+    func   SS   setup   42.4   register to register   u_fit_engine.response_data[0] -> u_fit_engine.stage_admitted[1]
+    func   SS   setup   57.9   register to register   g_lane[7]...u_accumulator.final_sum[0] -> sum_flag
+
+Both run through the gates that the change added (the fit's admission test of bit 63 and the carry into
+``sum_flag``), placed among locked cells. Resizing the admission gates in the change's script would be
+the next step; the change still meets timing by 42 ps. Its hold paths are the base's.
+
 Not checked
 -----------
 

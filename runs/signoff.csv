@@ -16,17 +16,17 @@ kazbek_ed,timed_endpoints,93754
 kazbek_ed,wire_length_um,577122
 kazbek_ed_eco,bench_bin_update_cycles,8
 kazbek_ed_eco,bench_compared_pct,100
-kazbek_ed_eco,cell_area_um2,16014.2
-kazbek_ed_eco,core_area_um2,44096.5
-kazbek_ed_eco,die_area_um2,44096.5
-kazbek_ed_eco,eco_cells,72
+kazbek_ed_eco,cell_area_um2,16016.8
+kazbek_ed_eco,core_area_um2,43133.5
+kazbek_ed_eco,die_area_um2,43133.5
+kazbek_ed_eco,eco_cells,71
 kazbek_ed_eco,excepted_endpoints,624
 kazbek_ed_eco,exceptions,8
-kazbek_ed_eco,hold_slack_ns,0.004719
+kazbek_ed_eco,hold_slack_ns,0.009578
 kazbek_ed_eco,max_delays_ns,0.6776
 kazbek_ed_eco,period_ns,0.6776
-kazbek_ed_eco,power_mw,232.56
-kazbek_ed_eco,setup_slack_ns,0.053905
+kazbek_ed_eco,power_mw,233.224
+kazbek_ed_eco,setup_slack_ns,0.042429
 kazbek_ed_eco,synth_cells,80688
 kazbek_ed_eco,timed_endpoints,93786
-kazbek_ed_eco,wire_length_um,555988
+kazbek_ed_eco,wire_length_um,578381
