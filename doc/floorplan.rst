@@ -117,10 +117,10 @@ its east edge.
      - West
 
 The accumulator sits in the 12 um channel between its two banks, with 8
-um of rows left between the halos. In the trial, lane 0's banks are at x =
-3.186 and 31.914 um, each further lane 51.846 um to the east (62.4 um more
-across the middle column), the Q table at x = 210.600 um and the read
-buffer at x = 247.482 um. The macros keep only M1 to M4, so signal wires
+um of rows left between the halos. At 464.4 um, lane 0's banks are at x =
+2.538 and 31.266 um, each further lane about 50.55 um to the east (60 um
+more across the middle column), the Q table at x = 204.768 um and the read
+buffer at x = 242.946 um. The macros keep only M1 to M4, so signal wires
 and the grid's M5 to M9 straps cross them.
 
 Pins
@@ -319,15 +319,18 @@ commands of the router's own.
      - Route repair
 
 ``scripts/check_floorplan.tcl`` holds a DEF (``CHECK_DEF``) and
-``flow/settings.tcl`` to this page: the outline's ratio and its frozen
-size, each macro's edge, column and pin side, the channel, no row or cell
-in a halo, the utilisation within 5 points of 62% by the definition
-above, every pin on M5 or M7 on its edge and in its column, tracks on M1
+``flow/settings.tcl`` to this page: the outline exactly 5:1 (within a
+site) and at its frozen size, each macro's edge, column and pin side, the
+channel, no row or cell in a halo, the utilisation of the netlist with its
+scan flops and of the placed design within 2.5 points of 62% (half the
+step between neighbouring 5:1 outlines) by the definition above, with the
+routed figure printed only, every pin on M5 or M7 on its edge and in its column, tracks on M1
 to M7, 19 chains that each run from ``scan_in[k]`` to ``scan_out[k]`` on
 one clock and cover every scan flop, none longer than 2,000 flops, and
 an SLVT share of at most 32% of the logic cells (taps, fill and decaps
 aside). It ends with a line of passes and failures and exits 1 on a
-failure. ``make check-floorplan`` runs it on the placed design and
+failure. ``make check-floorplan`` runs it on the netlist after the scan
+swap (outline, macros and utilisation only) and on the placed design, and
 ``make check-targets`` on the routed one, together with the clock tree
 targets of "Kazbek-ED plan", Clocking, scan and clock gating.
 
@@ -335,7 +338,8 @@ It was seen to fail on a copy of the settings that put the pins on M4
 and M6 (all 1,442 pins reported), and on a DEF in which bank 0 of lane 2
 was turned back to R0 (its pins then face west). ``make
 check-targets-fail`` repeats such trials for the other targets: it
-writes copies of the placed design with half the gates taken out, with
+writes copies of the placed design with the outline of before the freeze
+(474.768 um wide), with half the gates taken out, with
 40% of the cells turned SLVT, with one PHY pin moved north and another
 onto M4, and with chain 17 hung behind chain 16, and a copy of the clock
 tree stage with lane 3's PHY input registers behind eight more buffers.
