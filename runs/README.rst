@@ -112,3 +112,11 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0
      - 0
      - 30,854
+   * - `Release 1.0, make signoff from a clean checkout <release.rst>`_
+     - whole sign-off of both revisions with the release bars: PASS; own checks pass
+     - +62.4 base, +42.4 change (sign-off)
+     - 0
+     - +9.6 at FF, both
+     - 0
+     - 0
+     - 30,846 base
