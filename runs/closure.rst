@@ -198,8 +198,10 @@ Before and after
      - 233.2 mW
 
 The old base's utilizations are those of its own free core (24,565 um2). Routed cells fell by
-1,776 rather than by the 6,106 hold buffers, because the repair behind placement on the new outline
-mapped more gates into inverter pairs (17,051 inverters before, 21,559 after). Setup gained 3.8 ps.
+1,776 rather than by the 6,106 hold buffers, because the cell mix of the routed netlist also changed
+(17,051 inverters before and 21,559 after, 8,246 AO32 gates before and 5,191 after). The frozen
+netlist is the same, so the change comes from the layout's repair at the new outline; its cause was not
+looked into. Setup gained 3.8 ps.
 
 Whole sign-off
 --------------
