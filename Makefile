@@ -598,7 +598,7 @@ phy_elaborate = read_verilog -lib $(HANDOFF_DIR)/$(1)/kazbek_ed.v; read_verilog 
   read_verilog tests/phy_top.v; hierarchy -check -top phy_top; check -assert
 
 handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check_handoff_netlist.tcl tests/handoff_top.v \
-  scripts/check_abutment.py tests/phy_top.v
+  scripts/check_abutment.py tests/phy_top.v scripts/check_view_corners.py
 	@for revision in $(HANDOFF_REVISIONS); do \
 	  work=$(HANDOFF_DIR)/$$revision/work; \
 	  for corner in $(HANDOFF_CORNERS); do \
@@ -607,6 +607,9 @@ handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check_ha
 	    grep -E '^(FAIL|Error|[0-9]+ passed)' $$work/check_$$corner.log | sed "s/^/$$revision $$corner: /"; \
 	    test $$status -eq 0 || exit 1; \
 	  done; \
+	  python3 scripts/check_view_corners.py $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$$revision/kazbek_ed_$(corner).lib) \
+	    > $$work/corners.log 2>&1 || { grep FAIL $$work/corners.log | head -n 5; exit 1; }; \
+	    tail -n 1 $$work/corners.log | sed "s/^/$$revision views by corner: /"; \
 	  for mode in func shift; do \
 	    HANDOFF_DIR=$(HANDOFF_DIR)/$$revision CHECK_MODE=$$mode openroad -no_init -no_splash -exit -threads $(THREADS) \
 	      scripts/check_handoff_netlist.tcl > $$work/check_$$mode.log 2>&1 || { tail -n 3 $$work/check_$$mode.log; exit 1; }; \
@@ -619,6 +622,11 @@ handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check_ha
 	  grep -E 'passed, [0-9]+ failed' $(HANDOFF_DIR)/$(revision)/work/abutment.log | sed 's/^/$(revision) abutment: /'; \
 	  yosys -q -e Resizing -l $(HANDOFF_DIR)/$(revision)/work/elaborate.log -p '$(call phy_elaborate,$(revision))' \
 	    || exit 1; echo "$(revision) top with the PHY black box: elaborated";)
+	@# The slow view given in place of the fast one, as a session with several corners loaded writes it, must fail.
+	@python3 scripts/check_view_corners.py $(foreach corner,$(filter-out $(lastword $(HANDOFF_CORNERS)),$(HANDOFF_CORNERS)),\
+	  $(HANDOFF_DIR)/base/kazbek_ed_$(corner).lib) $(HANDOFF_DIR)/base/kazbek_ed_$(firstword $(HANDOFF_CORNERS)).lib \
+	  > $(HANDOFF_DIR)/base/work/corners_demo.log; test $$? -eq 1 \
+	  && tail -n 1 $(HANDOFF_DIR)/base/work/corners_demo.log | sed 's/^/slow view as the fast one: /'
 	@# A copy of the PHY view with two pins swapped must fail the order check.
 	@$(call phy_check,base) --swap-demo $(HANDOFF_DIR)/base/work/kazbek_ed_phy_swapped.lef \
 	  > $(HANDOFF_DIR)/base/work/swap_demo.log; status=$$?; grep '^FAIL' $(HANDOFF_DIR)/base/work/swap_demo.log \
