@@ -175,9 +175,9 @@ Before and after
    * - of which register to register, output ports
      - 1,992, 6
      - 826, 0
-   * - Cells, routed (fill and taps aside)
+   * - Cells, routed (fill and taps aside, tie cells in)
      - 100,590
-     - 98,814
+     - 99,078
    * - Utilization: netlist, placed, routed
      - 57.4%, 58.5%, 65.1%
      - 59.7%, 60.8%, 67.8%
@@ -198,10 +198,20 @@ Before and after
      - 233.2 mW
 
 The old base's utilizations are those of its own free core (24,565 um2). Routed cells fell by
-1,776 rather than by the 6,106 hold buffers, because the cell mix of the routed netlist also changed
-(17,051 inverters before and 21,559 after, 8,246 AO32 gates before and 5,191 after). The frozen
-netlist is the same, so the change comes from the layout's repair at the new outline; its cause was not
-looked into. Setup gained 3.8 ps.
+1,512 rather than by the 6,106 hold buffers, because the cell mix of the routed netlist also changed
+(17,051 inverters before and 21,559 after, 8,246 AO32 gates before and 5,191 after). Setup gained 3.8 ps.
+
+The cause is the setup repair after the clock tree. Both bases were built again with ``make gds`` at 4
+threads (the old one from commit ``6003616``), and their cell counts, read from the DEF of each stage,
+equalled the recorded ones. Both had 16,089 to 16,091 inverters and 8,270 to 8,271 AO32 gates after
+placement; the change comes in the tree stage. There the repair tries a pass that rebuilds cones of logic. At the old
+outline that pass made the worst slack worse (17.0 to 15.7 ps) and was taken back. At the new outline
+it improved it (16.3 to 18.2 ps, TNS -30.2 to -4.2 ps) and was kept, rebuilding 7,888 cones (the
+layout tool's log excerpts are in ``tools/logs/cts_rebuild.txt``). In the new base's tree stage 3,244 AO32
+and 1,562 AND3 gates went out and about 3,000 AO22, 1,400 NAND3 and 6,300 inverters came in, for 1.5%
+of cell area. The routed netlist with them is proved equal to the RTL (``make equiv-final``). An earlier version of
+this table gave 98,814 routed cells for the new base, a count without its 264 tie cells, and a fall of
+1,776; both bases have 264.
 
 Whole sign-off
 --------------
