@@ -195,10 +195,13 @@ Every check and clock-to-output arc counts from the block's clock pin and
 includes this insertion. The views give the insertion as clock tree path
 arcs, which a tree builder at the top can balance against. In OpenSTA,
 with ideal clocks the insertion is taken off again, which amounts to a
-top whose tree is balanced with the block's. We saw OpenSTA take the SS
-insertion at TT and FF when all three views were loaded in one session
-(a hold check through ``phy_eye_phase[0]`` read -61.6 ps at FF instead of
-+55.0), so time one corner a session.
+top whose tree is balanced with the block's. In a check of the top that
+loaded all three views in one session, OpenSTA took the SS insertion at TT
+and FF (a hold check through ``phy_eye_phase[0]`` read -61.6 ps at FF
+instead of +55.0, ``runs/handoff.rst``), so time one corner a session.
+``make handoff-check`` also holds every delay arc of the views to get
+faster from SS to TT to FF, which a view written with the slow corner
+loaded would break.
 
 The SRAM macros have a typical view only, and the SS and FF models use it
 unchanged. Figures in them that rest on an SRAM's own delay are

@@ -286,7 +286,7 @@ mean arrival at the slow corner is within 2 ps of the latest lane, as
 long as the clock slew aim of 45 ps holds. On the frozen netlist this
 took the estimated spread from 9.1 to 4.0 ps.
 
-We hold the routed trees to the targets below at SS, TT and FF in both
+The routed trees are held to the targets below at SS, TT and FF in both
 modes, measured on the register clock pins (SRAMs and clock gates are not
 sinks). Insertion is the latest arrival at a register. The skew limit is
 4.4% of the ``clk_main`` period, and the lane limit keeps the PHY

@@ -174,3 +174,45 @@ The abutment check placed the PHY abstract below each revision's LEF, found 1,26
 layer touching at the shared edge in the same order along x, no pin left over, and the Verilog ports of
 both views equal to their LEF pins. A copy of the PHY LEF with ``phy_main_data[0]`` and ``[1]`` swapped
 failed three checks. The abstracts were not used in a place-and-route run of a top.
+
+Views by corner
+---------------
+
+A timing view written with several corners loaded can carry the slow corner's clock-to-output into the
+fast view, which hides hold misses at the top. The views are written one corner a session, and
+``make handoff-check`` now also checks the result: ``scripts/check_view_corners.py`` reads each
+revision's SS, TT and FF Liberty and requires every delay arc to be present at each corner and strictly
+faster at each faster corner, by the largest value of its table. Given the SS view in place of the FF
+one, it must fail. The views were written by ``make handoff`` at 4 threads from commit ``4503623`` (6
+minutes, with synthesis and both layouts in an empty build folder) and checked by ``make handoff-check``
+of commit ``4337b0f``, which added the check:
+
+.. code-block:: text
+
+   base views by corner: 388 arcs ordered from slowest to fastest, 0 failed
+   eco views by corner: 388 arcs ordered from slowest to fastest, 0 failed
+   slow view as the fast one: 0 arcs ordered from slowest to fastest, 388 failed
+
+.. list-table:: Clock-to-output arcs of the base's views (ps, largest table value of each arc)
+   :header-rows: 1
+
+   * - View
+     - Arcs
+     - Median
+     - Largest
+   * - SS
+     - 380
+     - 589.9
+     - 700.8
+   * - TT
+     - 380
+     - 441.4
+     - 505.6
+   * - FF
+     - 380
+     - 351.1
+     - 392.8
+
+The release run (``runs/release.rst``), on commit ``4337b0f`` from an empty build folder, printed the
+same three lines. The late change's views differ by at most 0.1 ps on these figures. The other 8 arcs are combinational.
+Setup and hold checks at the inputs were not compared by corner.

@@ -38,7 +38,7 @@ in cycles of the clock whose port shows the effect:
 The minimum is what the RTL gives. A simulation resolves every edge, so it shows the minimum. The
 extra cycle for each crossing covers a synchronizer that misses the pointer's change by a hair, and
 the bench also sees it when a ``clk_main`` edge falls at the same instant as the taking edge. Before
-we settled on those numbers we measured 1,000 global reads spread over every phase of the two clocks,
+those numbers were set, 1,000 global reads spread over every phase of the two clocks were measured,
 and the sweep starts of three runs. Every read took 10 cycles and every sweep start took 22 cycles
 for lanes 3 and 4. The checks pass in Verilator, in the simulator, on the RTL as the sign-off's
 mutant flow reads it and on the synthesized netlist. Under mutant 24 the sweep starts took
@@ -55,15 +55,15 @@ prints ``BENCH FAIL`` and the run never reaches ``BENCH PASS``.
   in the stated cycle (the test at line 1174, the bound ``SWEEP_START_CYCLES`` at line 38). Eight
   of the twelve runs start sweeps this way.
 * ``check_read_latency`` (``tb/kazbek_ed_tests.svh``, line 407) sends 24 global reads into an idle
-  block at the end of ``bad_requests`` and checks each header's fabric cycle (line 417). We put it at
+  block at the end of ``bad_requests`` and checks each header's fabric cycle (line 417). It stands at
   the end so that the earlier random draws of that run stay as they were. At the start it shifted
   them, and then mutant 2 (a ``MASK_HIGH`` bit stuck at 1) survived, most likely because lane 3's
   random ``MASK_HIGH`` writes of that draw all had the bit set.
 
-Edges are counted as they rise on each clock (``main_rises``, ``fabric_rises``). Our first version
+Edges are counted as they rise on each clock (``main_rises``, ``fabric_rises``). The first version
 counted the change with ``main_cycle``, which counts falling edges. Depending on the build, that
 counter does or does not see the change of ``clk_main`` from unknown to 0 at time 0. It was one
-ahead in our Verilator builds and in the simulator, and level in the mutant flow's build. That run
+ahead in the project's Verilator builds and in the simulator, and level in the mutant flow's build. That run
 failed with no mutant on: ``lane 0: outputs at 0184 in cycle 25 after START_SWEEP, expected 0184 in
 cycle 26 or 27``.
 
@@ -141,7 +141,7 @@ caught mutant 24 in ``sync_loss``::
      - 20 of 20
 
 ``--only design,bench,coverage`` passed as well. Coverage stands at 98.3% of lines and 96.8% of
-branches, and the twelve runs took 100 s with four jobs. We did not run gatesim through the sign-off
+branches, and the twelve runs took 100 s with four jobs. The gatesim check was not run through the sign-off
 command. Instead the synthesized netlist ran all twelve runs in the simulator, at seeds 1 and 7, and
 every run passed.
 
@@ -160,7 +160,8 @@ cycle earlier or later. The specification fixes neither cycle: it says nothing a
 reaches the bus, nor about when the fit starts a lane. A fit and a read on the same contours may
 come in either order ("Kazbek-ED interface", Requests that meet).
 
-We checked this outside the repository with a bench that looks inside the design. It started a fit
+This was checked outside the repository with a bench that looks inside the design, which is not
+committed. It started a fit
 of lane 0 and sent a ``MASK_LOW`` write of lane 0 at offsets spread over several cycles, 100 times,
 then read the contours. The offset is the cycle in which the parser asks for the bus, less the cycle
 in which the fit asks for its first lane:
@@ -181,6 +182,6 @@ in which the fit asks for its first lane:
      - fit
      - fit
 
-The contours follow the mask that the fit read, and nothing else differs. When we counted ties in
-the twelve bench runs, there were none. Mutant 31 therefore stays a survivor, and the arbiter's order
+The contours follow the mask that the fit read, and nothing else differs. Ties counted in the twelve
+bench runs numbered none. Mutant 31 therefore stays a survivor, and the arbiter's order
 is left unchecked.

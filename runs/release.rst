@@ -2,31 +2,37 @@ Release 1.0: make signoff from a clean checkout
 ===============================================
 
 This run signs off both revisions for release 1.0. It is one ``make signoff`` on a fresh clone of commit
-``6741286``, with an empty build folder and an empty home, at 4 threads, and with the release bars::
+``4337b0f``, with an empty build folder and an empty home, at 4 threads, and with the release bars::
 
     git clone main kz_release && cd kz_release && ln -s EMPTY_FOLDER build
     env -i PATH="$PATH" HOME=$(mktemp -d) make signoff THREADS=4 SIGNOFF_FLAGS=--release
 
 It built the netlist, the base layout, the late change and both revisions' views from the committed
-files, and ran every step of the whole sign-off in 122 minutes. No ``--record`` was given: the record
+files, and ran every step of the whole sign-off in 174 minutes. No ``--record`` was given: the record
 checks compared the figures with the rows committed from the recorded runs of ``runs/closure.rst``.
+
+The same command on commit ``6741286``, on an earlier machine of the same kind, had passed every step in
+122 minutes with the same figures. Commit ``4337b0f`` adds only the check of the timing views' order by
+corner to ``make handoff-check`` (``runs/handoff.rst``, Views by corner), and was signed off again so that
+the released commit is the one that ran. The machine had been replaced between the two runs, and every
+figure below came out the same on both.
 
 Steps
 -----
 
 .. code-block:: text
 
-   signoff signoff-base: passed in 3197 s
-   signoff check-floorplan: passed in 12 s
-   signoff check-targets: passed in 386 s
-   signoff check-targets-fail: passed in 182 s
-   signoff final-checks-fail: passed in 32 s
-   signoff scan-flush: passed in 9 s
+   signoff signoff-base: passed in 4577 s
+   signoff check-floorplan: passed in 16 s
+   signoff check-targets: passed in 595 s
+   signoff check-targets-fail: passed in 266 s
+   signoff final-checks-fail: passed in 54 s
+   signoff scan-flush: passed in 13 s
    signoff reset-x: passed in 2 s
-   signoff equiv-final: passed in 20 s
-   signoff eco-grid: passed in 41 s
-   signoff signoff-eco: passed in 3183 s
-   signoff handoff-check: passed in 272 s
+   signoff equiv-final: passed in 30 s
+   signoff eco-grid: passed in 55 s
+   signoff signoff-eco: passed in 4482 s
+   signoff handoff-check: passed in 344 s
    11 passed, 0 failed
 
 Both whole runs passed with the release bars, so nothing is open and ``signoff/pending`` lists nothing::
@@ -34,7 +40,8 @@ Both whole runs passed with the release bars, so nothing is open and ``signoff/p
     SIGNOFF PASS kazbek_ed: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS kazbek_ed_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The record check passed on both (17 of 17 figures of the base within 2% of the committed row). The slack,
+The record check passed on both (17 of 17 figures of the base and 18 of 18 of the late change within 2%
+of the committed rows). The slack,
 area, cell and IR figures came out as in the recorded runs, and power within 0.01 mW, so the layout
 repeats from the committed files at a fixed thread count. The bench and mutant checks here include the
 latency checks of ``runs/mutants.rst``, which the recorded runs did not.
@@ -71,8 +78,8 @@ Own checks in the same run: utilisation 59.7% (netlist), 60.8% (placed), 67.8% (
 ``clk_main`` insertion at most 342.0 ps and skew 22.3 ps at SS, lanes within 5.2 ps, port registers within
 12.3 ps of the mean, in both modes over all 21,245 registers; every target check and every final check
 failed on its faulty copy; 19 chains flushed; the routed netlist was proved equal to the RTL; the late
-change's supply wiring equalled the base's; both revisions' views read back and the PHY black box abutted
-both.
+change's supply wiring equalled the base's; both revisions' views read back, got faster from SS to TT to FF on all 388 arcs (and failed with the SS
+view given as the FF one), and the PHY black box abutted both.
 
 Worst paths
 -----------
