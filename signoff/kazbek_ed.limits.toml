@@ -92,6 +92,11 @@ max = 10
 figure = "die_area_um2"
 max = 43134
 
+# power on the workload, with the clocks of idle SRAMs gated
+[[goal]]
+figure = "power_mw"
+max = 150
+
 # SRAM power for static IR analysis, per instance
 [power.macro_mw]
 fakeram_256x64 = 3.0
