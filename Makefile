@@ -144,9 +144,10 @@ STAGE_INPUTS := $(SYNTH_NETLIST) $(STAGES:%=$(FLOW_DIR)/%.odb)
 $(foreach index,$(shell seq $(words $(STAGES))),$(eval $(call layout_stage,$(word $(index),$(STAGES)),$(word $(index),$(STAGE_INPUTS)))))
 
 # testbench, one run for each plusargs entry of design.json
-# The clock gate wrapper instantiates a kit cell, which the simulator needs as a model of its own.
+# The clock gate wrapper instantiates a kit cell of drive 1 to 5, which the simulator needs as a model of its
+# own: $(call CLOCK_GATE_MODEL,DRIVE)
 define CLOCK_GATE_MODEL
-module ICGx1_ASAP7_75t_L (
+module ICGx$(1)_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
@@ -165,7 +166,7 @@ $(BENCH_DIR):
 	@mkdir -p $@
 
 $(BENCH_DIR)/passed: $(STAMPS)/bench.sha | $(BENCH_DIR)
-	$(file >$(BENCH_DIR)/cells.sv,$(CLOCK_GATE_MODEL))
+	$(file >$(BENCH_DIR)/cells.sv,$(foreach drive,1 2 3 4 5,$(call CLOCK_GATE_MODEL,$(drive))))
 	@printf '%s\n' $(BENCH_INCLUDES:%=+incdir+%) $(if $(BENCH_TIMESCALE),--timescale $(BENCH_TIMESCALE)) \
 	  $(BENCH_DIR)/cells.sv $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] or [""]))' $(DESIGN) > $(BENCH_DIR)/runs.txt
@@ -432,7 +433,7 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*) 
 	@touch $@
 
 $(ECO_DIR)/bench_passed: $(ECO_SRC)/patched
-	$(file >$(ECO_DIR)/cells.sv,$(CLOCK_GATE_MODEL))
+	$(file >$(ECO_DIR)/cells.sv,$(foreach drive,1 2 3 4 5,$(call CLOCK_GATE_MODEL,$(drive))))
 	@printf '%s\n' $(BENCH_INCLUDES:%=+incdir+$(ECO_SRC)/%) $(if $(BENCH_TIMESCALE),--timescale $(BENCH_TIMESCALE)) \
 	  $(ECO_DIR)/cells.sv $(addprefix $(ECO_SRC)/,$(RTL_FILES) $(BENCH_FILES)) > $(ECO_DIR)/files.f
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] or [""]))' \

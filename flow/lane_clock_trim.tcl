@@ -16,7 +16,7 @@ proc lane_arrival {lane} {
 
 proc gate_loads {lane} {
   set block [ord::get_db_block]
-  set gate [$block findInst "g_lane\[$lane\].u_lane.u_front.u_front_gate.u_icg"]
+  set gate [$block findInst "g_lane\[$lane\].u_lane.u_front.u_front_gate.g_x1.u_icg"]
   if {$gate eq "NULL"} {
     utl::error FLW 60 "lane $lane has no front clock gate"
   }

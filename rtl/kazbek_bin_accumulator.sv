@@ -9,6 +9,7 @@ module kazbek_bin_accumulator
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // front outputs and tags, level
   input  logic        word_compared,
@@ -150,6 +151,7 @@ module kazbek_bin_accumulator
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     kazbek_ram_256x64 u_bank (
       .clk            (clk),
+      .test_mode      (test_mode),
       .acc_enable     (acc_enable[bank]),
       .acc_write      (acc_write),
       .acc_address    (acc_address),

@@ -198,6 +198,7 @@ module kazbek_ed
   kazbek_read_engine u_read_engine (
     .clk           (clk_main),
     .link_reset    (main_link_reset),
+    .test_mode     (test_mode),
     .job_valid     (job_valid),
     .job_error     (job_error),
     .job_beat      (job_beat),

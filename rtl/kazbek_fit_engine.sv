@@ -519,6 +519,7 @@ module kazbek_fit_engine
 
   kazbek_ram_256x32 u_table (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (table_write || (stage_valid[3] && stage_admitted[3])),
     .write      (table_write),
     .address    (table_write ? table_address : table_index),

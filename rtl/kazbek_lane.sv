@@ -123,6 +123,7 @@ module kazbek_lane
   kazbek_bin_accumulator u_accumulator (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .word_compared  (word_compared),
     .eye_errors     (eye_errors),
     .tag_dwell      (tag_dwell),

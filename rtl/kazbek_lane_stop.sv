@@ -233,6 +233,7 @@ module kazbek_lane_stop
 
   kazbek_ram_128x64 u_contours (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (head_valid && ((head.kind == KIND_CONTOUR) || (head.kind == KIND_CONTOUR_WRITE))),
     .write      (head.kind == KIND_CONTOUR_WRITE),
     .address    (head.address[6:0]),

@@ -1,6 +1,13 @@
 // Bin bank: accumulator port and lane-bus read port on one single-port macro
-module kazbek_ram_256x64 (
+//
+// The macro is clocked through a clock gate that opens only for a request, or
+// always under test_mode, so an idle bank takes no clock edge. Its read data
+// is held while the clock is stopped, as with the chip enable low.
+module kazbek_ram_256x64 #(
+  parameter int GATE_DRIVE = 5
+) (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        acc_enable,
   input  logic        acc_write,
   input  logic [7:0]  acc_address,
@@ -11,12 +18,24 @@ module kazbek_ram_256x64 (
 );
 
   logic [7:0] address;
+  logic       request;
+  logic       macro_clk;
 
   assign address = acc_enable ? acc_address : bus_address;
+  assign request = acc_enable | bus_enable;
+
+  kazbek_clock_gate #(
+    .DRIVE (GATE_DRIVE)
+  ) u_clock_gate (
+    .clk       (clk),
+    .enable    (request),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
 
   fakeram_256x64 u_macro (
-    .clk     (clk),
-    .ce_in   (acc_enable | bus_enable),
+    .clk     (macro_clk),
+    .ce_in   (request),
     .we_in   (acc_enable & acc_write),
     .addr_in (address),
     .wd_in   (acc_write_data),

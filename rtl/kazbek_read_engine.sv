@@ -9,6 +9,7 @@ module kazbek_read_engine
 (
   input  logic             clk,
   input  logic             link_reset,
+  input  logic             test_mode,
 
   input  logic             job_valid,
   input  logic             job_error,
@@ -120,6 +121,7 @@ module kazbek_read_engine
 
   kazbek_ram_128x64 u_buffer (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (buffer_enable),
     .write      (buffer_write),
     .address    (buffer_address),

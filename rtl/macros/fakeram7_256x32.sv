@@ -13,18 +13,26 @@ module fakeram7_256x32 (
   string       instance_name;
   int          seen_epoch = 0;
 
-  // The testbench can ask for a refill through fakeram_trace_pkg; a write in
-  // the same cycle still lands because its update comes last.
-  always @(posedge clk) begin
+  // The testbench asks for a refill through fakeram_trace_pkg. The array is
+  // refilled on that event and not on the macro clock, which stops while the
+  // macro is idle behind its clock gate. A write at a later edge lands on the
+  // refilled array.
+  always @(fakeram_trace_pkg::fill_epoch) begin
     if (instance_name.len() == 0) begin
       instance_name = $sformatf("%m");
     end
     if (seen_epoch != fakeram_trace_pkg::fill_epoch) begin
       seen_epoch = fakeram_trace_pkg::fill_epoch;
       for (int i = 0; i < 256; i++) begin
-        mem[i] <= 32'(fakeram_trace_pkg::fill_word(fakeram_trace_pkg::name_hash(instance_name), i));
+        mem[i] = 32'(fakeram_trace_pkg::fill_word(fakeram_trace_pkg::name_hash(instance_name), i));
       end
       fakeram_trace_pkg::fills_done++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (instance_name.len() == 0) begin
+      instance_name = $sformatf("%m");
     end
 
     if (ce_in) begin
