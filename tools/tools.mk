@@ -31,3 +31,18 @@ run_layout_script = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(
 run_final_reference = gatesyn ref --top kazbek_ed -G LANES=$(LANES) $(REFERENCE_LIBS) $(addprefix --remove-port ,$(3)) \
   -o $(1) --findings $(1).findings $(2) > $(1).log 2>&1
 run_final_equivalence = cp tools/equiv_final.yaml $(1)/job.yaml && cd $(1) && eqcheck --config job.yaml > run.log 2>&1
+
+# register gating of one unit, proved unit by unit: the unit's RTL as a reference, the unit synthesized alone
+# with its registers kept, and the reference named GOLDEN (in/GOLDEN.v) against that netlist in FOLDER
+# $(call run_unit_reference,FILE,TOP,SOURCES), $(call run_unit_synthesis,FILE,STAGES,TOP,SOURCES),
+# $(call run_unit_equivalence,FOLDER,TOP,GOLDEN,CLOCKS,CONTROL_RULE), CLOCKS separated by spaces
+UNIT_LIBS = $(foreach view,asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  fakeram_256x64.lib fakeram7_128x64.lib fakeram7_256x32.lib,--lib /opt/orfs/flow/platforms/asap7/lib/NLDM/$(view))
+run_unit_reference = gatesyn ref --top $(2) $(REFERENCE_LIBS) -o $(1) --findings $(1).findings $(3) > $(1).log 2>&1
+run_unit_synthesis = gatesyn --top $(3) $(UNIT_LIBS) --period 678 --registers keep --same-polarity --stages $(2) \
+  -o $(1) $(4) > $(1).log 2>&1
+unit_clocks = $(subst ' ','$(unit_comma) ',$(foreach clock,$(1),'$(clock)'))
+unit_comma := ,
+run_unit_equivalence = sed -e 's/@TOP@/$(2)/g' -e 's/@GOLDEN@/$(3)/g' -e "s/@CLOCKS@/$(call unit_clocks,$(4))/" -e 's/@CONTROL@/$(5)/' \
+  tools/equiv_gating.yaml > $(1)/job_$(3).yaml && cd $(1) && eqcheck --config job_$(3).yaml > run_$(3).log 2>&1
