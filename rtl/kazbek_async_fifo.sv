@@ -117,10 +117,18 @@ module kazbek_async_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if (read_load) begin
-      read_data <= storage[read_binary[3:0]];
-    end
+  // output register, loaded at the same edges as before, so the synchronized pointer still qualifies it
+  logic read_data_clk;
+
+  kazbek_clock_gate u_read_data_gate (
+    .clk       (read_clk),
+    .enable    (read_load),
+    .test_mode (test_mode),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= storage[read_binary[3:0]];
   end
 
   kazbek_synchronizer #(

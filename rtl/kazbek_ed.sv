@@ -162,6 +162,7 @@ module kazbek_ed
     .clk               (clk_main),
     .main_reset        (main_reset),
     .link_reset        (main_link_reset),
+    .test_mode         (test_mode),
     .in_valid          (inbound_valid),
     .in_data           (inbound_data[63:0]),
     .in_last           (inbound_data[64]),

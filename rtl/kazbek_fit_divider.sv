@@ -5,6 +5,7 @@ module kazbek_fit_divider #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     test_mode,
   input  logic                     start,
   input  logic [DIVIDEND_BITS-1:0] dividend,
   input  logic [DIVISOR_BITS-1:0]  divisor,
@@ -32,7 +33,17 @@ module kazbek_fit_divider #(
   assign difference = {1'b0, partial} - {2'b0, divisor_held};
   assign fits = !difference[DIVISOR_BITS+1];
 
-  always_ff @(posedge clk) begin
+  // nothing changes between runs
+  logic run_clk;
+
+  kazbek_clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (rst || start || busy),
+    .test_mode (test_mode),
+    .gated_clk (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (rst) begin
       remaining <= '0;
     end else if (start) begin
@@ -42,7 +53,7 @@ module kazbek_fit_divider #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (start) begin
       shifter <= dividend;
       divisor_held <= divisor;

@@ -315,7 +315,17 @@ module kazbek_fit_engine
   end
 
   // settings and lane choice
-  always_ff @(posedge clk) begin
+  logic settings_clk;
+
+  kazbek_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    ((fit_state == FIT_IDLE && start) || (fit_state == FIT_TIMING_DWELL && !mul_busy)
+               || (fit_state == FIT_NEXT && !bus_grant)),
+    .test_mode (test_mode),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (fit_state == FIT_IDLE && start) begin
       lanes_remaining <= lanes_enabled;
       target_held[0] <= target_0;
@@ -337,7 +347,18 @@ module kazbek_fit_engine
   end
 
   // compared bits of a bin and its log
-  always_ff @(posedge clk) begin
+  logic compared_clk;
+
+  kazbek_clock_gate u_compared_gate (
+    .clk       (clk),
+    .enable    ((response_valid && (response_tag == TAG_MASK_LOW || response_tag == TAG_MASK_HIGH))
+               || fit_state == FIT_POPCOUNT || (fit_state == FIT_COMPARED_WAIT && !mul_busy)
+               || fit_state == FIT_LOG_CAPTURE),
+    .test_mode (test_mode),
+    .gated_clk (compared_clk)
+  );
+
+  always_ff @(posedge compared_clk) begin
     if (response_valid && response_tag == TAG_MASK_LOW) begin
       for (int g = 0; g < 8; g++) begin
         mask_groups[g] <= popcount8(response_data[8*g +: 8]);
@@ -385,7 +406,16 @@ module kazbek_fit_engine
 
   assign lane_finished = writes_issued[7] && in_flight == '0;
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  kazbek_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (issue || request_fire || rst),
+    .test_mode (test_mode),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (issue) begin
       request.valid <= 1'b1;
       request.broadcast <= 1'b0;
@@ -416,7 +446,16 @@ module kazbek_fit_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic progress_clk;
+
+  kazbek_clock_gate u_progress_gate (
+    .clk       (clk),
+    .enable    (fit_state == FIT_NEXT || issue),
+    .test_mode (test_mode),
+    .gated_clk (progress_clk)
+  );
+
+  always_ff @(posedge progress_clk) begin
     if (fit_state == FIT_NEXT) begin
       mask_reads <= '0;
       bins_issued <= '0;
@@ -449,10 +488,17 @@ module kazbek_fit_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      tags[tag_write_pointer] <= issue_tag;
-    end
+  logic tags_clk;
+
+  kazbek_clock_gate u_tags_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .test_mode (test_mode),
+    .gated_clk (tags_clk)
+  );
+
+  always_ff @(posedge tags_clk) begin
+    tags[tag_write_pointer] <= issue_tag;
   end
 
   // response register
@@ -536,7 +582,16 @@ module kazbek_fit_engine
   // column sums
   assign gather_clear = fit_state == FIT_NEXT || solve_load;
 
-  always_ff @(posedge clk) begin
+  logic gather_clk;
+
+  kazbek_clock_gate u_gather_gate (
+    .clk       (clk),
+    .enable    (gather_clear || (stage_valid[6] && stage_admitted[6])),
+    .test_mode (test_mode),
+    .gated_clk (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
     if (gather_clear) begin
       for (int s = 0; s < 2; s++) begin
         gather_count[s] <= '0;
@@ -575,15 +630,22 @@ module kazbek_fit_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (solve_load) begin
-      solve_count <= gather_count;
-      solve_sum_x <= gather_sum_x;
-      solve_sum_xx <= gather_sum_xx;
-      solve_sum_y <= gather_sum_y;
-      solve_sum_xy <= gather_sum_xy;
-      solve_column <= columns_loaded[4:0];
-    end
+  logic solve_clk;
+
+  kazbek_clock_gate u_solve_gate (
+    .clk       (clk),
+    .enable    (solve_load),
+    .test_mode (test_mode),
+    .gated_clk (solve_clk)
+  );
+
+  always_ff @(posedge solve_clk) begin
+    solve_count <= gather_count;
+    solve_sum_x <= gather_sum_x;
+    solve_sum_xx <= gather_sum_xx;
+    solve_sum_y <= gather_sum_y;
+    solve_sum_xy <= gather_sum_xy;
+    solve_column <= columns_loaded[4:0];
   end
 
   always_ff @(posedge clk) begin
@@ -639,7 +701,16 @@ module kazbek_fit_engine
   end
 
   // fit terms
-  always_ff @(posedge clk) begin
+  logic terms_clk;
+
+  kazbek_clock_gate u_terms_gate (
+    .clk       (clk),
+    .enable    (solve_state == SOLVE_WAIT && !mul_busy),
+    .test_mode (test_mode),
+    .gated_clk (terms_clk)
+  );
+
+  always_ff @(posedge terms_clk) begin
     if (solve_state == SOLVE_WAIT && !mul_busy) begin
       case (solve_step)
         STEP_D: begin
@@ -758,6 +829,7 @@ module kazbek_fit_engine
   ) u_multiplier (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (test_mode),
     .start        (mul_start),
     .clear        (mul_clear),
     .subtract     (mul_subtract),
@@ -778,14 +850,21 @@ module kazbek_fit_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_push) begin
-      job_crossing <= solve_state == SOLVE_PUSH;
-      job_numerator <= product[NUMERATOR_BITS-1:0];
-      job_denominator <= denominator;
-      job_address <= {solve_column, solve_side, solve_target};
-      job_count <= solve_count[solve_side];
-    end
+  logic job_clk;
+
+  kazbek_clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (job_push),
+    .test_mode (test_mode),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_crossing <= solve_state == SOLVE_PUSH;
+    job_numerator <= product[NUMERATOR_BITS-1:0];
+    job_denominator <= denominator;
+    job_address <= {solve_column, solve_side, solve_target};
+    job_count <= solve_count[solve_side];
   end
 
   // divider
@@ -807,6 +886,7 @@ module kazbek_fit_engine
   ) u_divider (
     .clk      (clk),
     .rst      (rst),
+    .test_mode (test_mode),
     .start    (div_start),
     .dividend (div_dividend),
     .divisor  (div_divisor),
@@ -842,7 +922,16 @@ module kazbek_fit_engine
   end
 
   // signed quotient plus 2048 on side 1
-  always_ff @(posedge clk) begin
+  logic back_clk;
+
+  kazbek_clock_gate u_back_gate (
+    .clk       (clk),
+    .enable    (div_start || (back_state == BACK_DIVIDE && !div_busy)),
+    .test_mode (test_mode),
+    .gated_clk (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
     if (div_start) begin
       back_negative <= job_numerator[NUMERATOR_BITS-1] ^ job_denominator[DENOMINATOR_BITS-1];
       back_address <= job_address;
@@ -877,7 +966,16 @@ module kazbek_fit_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic holding_clk;
+
+  kazbek_clock_gate u_holding_gate (
+    .clk       (clk),
+    .enable    ((back_state == BACK_FINISH && !holding_valid) || (job_take && !job_crossing)),
+    .test_mode (test_mode),
+    .gated_clk (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
     if (back_state == BACK_FINISH && !holding_valid) begin
       holding_crossing <= 1'b1;
       holding_address <= back_address;

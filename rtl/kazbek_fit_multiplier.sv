@@ -5,6 +5,7 @@ module kazbek_fit_multiplier #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_mode,
   input  logic                   start,
   input  logic                   clear,
   input  logic                   subtract,
@@ -28,7 +29,17 @@ module kazbek_fit_multiplier #(
 
   assign addend = multiplicand_shift ^ {WIDE_BITS{subtract_held}};
 
-  always_ff @(posedge clk) begin
+  // nothing changes between runs
+  logic run_clk;
+
+  kazbek_clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (rst || start || busy),
+    .test_mode (test_mode),
+    .gated_clk (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (rst) begin
       multiplier_shift <= '0;
     end else if (start) begin
@@ -38,7 +49,7 @@ module kazbek_fit_multiplier #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (start) begin
       multiplicand_shift <= multiplicand;
       subtract_held <= subtract;

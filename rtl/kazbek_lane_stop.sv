@@ -338,7 +338,18 @@ module kazbek_lane_stop
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The enable stays inside as well, so the register keeps the name that the late change's netlist
+  // script finds it by.
+  logic read_clk;
+
+  kazbek_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (select_valid),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (select_valid) begin
       case (select_kind)
         KIND_BANK_0:      read_data <= bank_read_data[0];

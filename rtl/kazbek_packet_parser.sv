@@ -14,6 +14,7 @@ module kazbek_packet_parser
   input  logic                clk,
   input  logic                main_reset,
   input  logic                link_reset,
+  input  logic                test_mode,
 
   input  logic                in_valid,
   input  logic [63:0]         in_data,
@@ -267,7 +268,20 @@ module kazbek_packet_parser
   assign take      = in_valid & in_ready;
   assign job_valid = (state == ANSWER);
 
-  always_ff @(posedge clk) begin
+  // nothing in the sequence changes while a header is awaited and no pulse is to be ended
+  logic sequence_enable;
+  logic sequence_clk;
+
+  assign sequence_enable = link_reset | (state != HEADER) | take | table_write | fit_start;
+
+  kazbek_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (sequence_enable),
+    .test_mode (test_mode),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (link_reset) begin
       state       <= HEADER;
       table_write <= 1'b0;
@@ -479,65 +493,131 @@ module kazbek_packet_parser
     end
   end
 
-  // register writes and command effects
+  // register writes and command effects, each group on its own gated clock
+  logic global_write;
+  logic grid_write;
+  logic timing_write;
+  logic targets_write;
+  logic snapshot_take;
+  logic sweep_take;
+
+  assign global_write  = (state == CONFIG_CHECK) && config_last && (decode_error == 8'd0) && (target == TARGET_GLOBAL);
+  assign grid_write    = global_write && (address[2:0] == 3'd2);
+  assign timing_write  = global_write && (address[2:0] == 3'd3);
+  assign targets_write = global_write && (address[2:0] != 3'd2) && (address[2:0] != 3'd3);
+  assign snapshot_take = command_accept && (command == CMD_SNAPSHOT);
+  assign sweep_take    = command_accept && (command == CMD_START_SWEEP);
+
+  logic grid_clk;
+  logic timing_clk;
+  logic targets_clk;
+  logic snapshot_clk;
+  logic sweep_copy_clk;
+
+  kazbek_clock_gate u_grid_gate (
+    .clk       (clk),
+    .enable    (grid_write | main_reset),
+    .test_mode (test_mode),
+    .gated_clk (grid_clk)
+  );
+
+  kazbek_clock_gate u_timing_gate (
+    .clk       (clk),
+    .enable    (timing_write | main_reset),
+    .test_mode (test_mode),
+    .gated_clk (timing_clk)
+  );
+
+  kazbek_clock_gate u_targets_gate (
+    .clk       (clk),
+    .enable    (targets_write | main_reset),
+    .test_mode (test_mode),
+    .gated_clk (targets_clk)
+  );
+
+  kazbek_clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (snapshot_take | main_reset),
+    .test_mode (test_mode),
+    .gated_clk (snapshot_clk)
+  );
+
+  kazbek_clock_gate u_sweep_copy_gate (
+    .clk       (clk),
+    .enable    (sweep_take | main_reset),
+    .test_mode (test_mode),
+    .gated_clk (sweep_copy_clk)
+  );
+
+  always_ff @(posedge grid_clk) begin
+    if (main_reset) begin
+      phase_origin     <= '0;
+      phase_step       <= '0;
+      threshold_origin <= '0;
+      threshold_step   <= '0;
+    end else begin
+      phase_origin     <= config_data[5:0];
+      phase_step       <= config_data[13:8];
+      threshold_origin <= config_data[22:16];
+      threshold_step   <= config_data[30:24];
+    end
+  end
+
+  always_ff @(posedge timing_clk) begin
+    if (main_reset) begin
+      dwell   <= 16'd4;
+      settle  <= 8'd0;
+      repeats <= 4'd1;
+      passes  <= 8'd1;
+    end else begin
+      dwell   <= config_data[15:0];
+      settle  <= config_data[23:16];
+      repeats <= config_data[27:24];
+      passes  <= config_data[39:32];
+    end
+  end
+
+  always_ff @(posedge targets_clk) begin
+    if (main_reset) begin
+      fit_targets <= '0;
+    end else begin
+      fit_targets <= config_data[31:0];
+    end
+  end
+
+  always_ff @(posedge snapshot_clk) begin
+    if (main_reset) begin
+      timestamp_snapshot <= '0;
+    end else begin
+      timestamp_snapshot <= timestamp;
+    end
+  end
+
+  always_ff @(posedge sweep_copy_clk) begin
+    if (main_reset) begin
+      fit_dwell   <= 16'd4;
+      fit_repeats <= 4'd1;
+      fit_passes  <= 8'd1;
+    end else begin
+      fit_dwell   <= dwell;
+      fit_repeats <= repeats;
+      fit_passes  <= passes;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (main_reset) begin
-      phase_origin       <= '0;
-      phase_step         <= '0;
-      threshold_origin   <= '0;
-      threshold_step     <= '0;
-      dwell              <= 16'd4;
-      settle             <= 8'd0;
-      repeats            <= 4'd1;
-      passes             <= 8'd1;
-      fit_targets        <= '0;
-      timestamp_snapshot <= '0;
-      fit_dwell          <= 16'd4;
-      fit_repeats        <= 4'd1;
-      fit_passes         <= 8'd1;
-      fit_hold           <= 1'b0;
-      fit_finished       <= 1'b0;
+      fit_hold     <= 1'b0;
+      fit_finished <= 1'b0;
+    end else if (command_accept && (command == CMD_START_FIT)) begin
+      fit_hold     <= 1'b1;
+      fit_finished <= 1'b0;
     end else begin
-      if ((state == CONFIG_CHECK) && config_last && (decode_error == 8'd0) && (target == TARGET_GLOBAL)) begin
-        case (address[2:0])
-          3'd2: begin
-            phase_origin     <= config_data[5:0];
-            phase_step       <= config_data[13:8];
-            threshold_origin <= config_data[22:16];
-            threshold_step   <= config_data[30:24];
-          end
-          3'd3: begin
-            dwell   <= config_data[15:0];
-            settle  <= config_data[23:16];
-            repeats <= config_data[27:24];
-            passes  <= config_data[39:32];
-          end
-          default: begin
-            fit_targets <= config_data[31:0];
-          end
-        endcase
+      if (fit_busy || fit_done) begin
+        fit_hold <= 1'b0;
       end
-
-      if (command_accept && (command == CMD_SNAPSHOT)) begin
-        timestamp_snapshot <= timestamp;
-      end
-
-      if (command_accept && (command == CMD_START_SWEEP)) begin
-        fit_dwell   <= dwell;
-        fit_repeats <= repeats;
-        fit_passes  <= passes;
-      end
-
-      if (command_accept && (command == CMD_START_FIT)) begin
-        fit_hold     <= 1'b1;
-        fit_finished <= 1'b0;
-      end else begin
-        if (fit_busy || fit_done) begin
-          fit_hold <= 1'b0;
-        end
-        if (fit_done) begin
-          fit_finished <= 1'b1;
-        end
+      if (fit_done) begin
+        fit_finished <= 1'b1;
       end
     end
   end

@@ -129,8 +129,20 @@ module kazbek_read_engine
     .read_data  (buffer_read_data)
   );
 
-  // sequence
-  always_ff @(posedge clk) begin
+  // sequence; nothing in it changes while idle with no job and an empty buffer register
+  logic sequence_enable;
+  logic sequence_clk;
+
+  assign sequence_enable = link_reset | (state != IDLE) | job_valid | buffer_valid;
+
+  kazbek_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (sequence_enable),
+    .test_mode (test_mode),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (link_reset) begin
       state        <= IDLE;
       buffer_valid <= 1'b0;
@@ -210,20 +222,35 @@ module kazbek_read_engine
   end
 
   // output beats
+  logic beat_load;
+  logic out_data_clk;
+
+  assign beat_load = !link_reset && ((((state == ERROR_BEAT) || (state == HEADER_BEAT)) && out_free) || word_move);
+
   always_ff @(posedge clk) begin
     if (link_reset) begin
       out_valid <= 1'b0;
-    end else if ((state == ERROR_BEAT) && out_free) begin
+    end else if (beat_load) begin
       out_valid <= 1'b1;
-      out_data  <= {1'b1, header};
-    end else if ((state == HEADER_BEAT) && out_free) begin
-      out_valid <= 1'b1;
-      out_data  <= {1'b0, header};
-    end else if (word_move) begin
-      out_valid <= 1'b1;
-      out_data  <= {(moved == count - 8'd1), buffer_read_data};
     end else if (out_write) begin
       out_valid <= 1'b0;
+    end
+  end
+
+  kazbek_clock_gate u_out_data_gate (
+    .clk       (clk),
+    .enable    (beat_load),
+    .test_mode (test_mode),
+    .gated_clk (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    if (state == ERROR_BEAT) begin
+      out_data <= {1'b1, header};
+    end else if (state == HEADER_BEAT) begin
+      out_data <= {1'b0, header};
+    end else begin
+      out_data <= {(moved == count - 8'd1), buffer_read_data};
     end
   end
 

@@ -190,12 +190,21 @@ module kazbek_sweep_sequencer
   assign {tag_dwell, tag_start, tag_last, tag_bin, tag_first, tag_epoch, tag_pass, tag_repeat}
     = tag_line[FRONT_LATENCY - 1];
 
-  always_ff @(posedge clk) begin
+  logic spoiled_clk;
+
+  kazbek_clock_gate u_spoiled_gate (
+    .clk       (clk),
+    .enable    ((tag_dwell && tag_last) || rst),
+    .test_mode (test_mode),
+    .gated_clk (spoiled_clk)
+  );
+
+  always_ff @(posedge spoiled_clk) begin
     if (rst) begin
       spoiled_point  <= '0;
       spoiled_pass   <= '0;
       spoiled_repeat <= '0;
-    end else if (tag_dwell && tag_last) begin
+    end else begin
       spoiled_point  <= tag_bin;
       spoiled_pass   <= tag_pass;
       spoiled_repeat <= tag_repeat;
