@@ -122,6 +122,121 @@ equiv-final: $(FLOW_DIR)/equivalent
 
 .PHONY: equiv-final signoff-routed
 
+# register gating by unit: each changed unit's RTL proved equal to its RTL at GATING_BASE, with a clock gate
+# standing for the enable it replaced, and the unit netlist of that proof proved equal to the new RTL. Golden
+# sources come from git, and the proofs run in the real folder behind $(GATING_DIR).
+GATING_BASE := c1ad703
+GATING_DIR = $(shell realpath -m $(BUILD))/gating
+GATING_UNITS := kazbek_lane_stop kazbek_async_fifo kazbek_read_engine kazbek_packet_parser kazbek_fit_engine \
+  kazbek_sweep_sequencer
+gating_sources_kazbek_lane_stop := kazbek_pkg kazbek_clock_gate kazbek_ram_128x64 kazbek_lane_stop
+gating_sources_kazbek_async_fifo := kazbek_clock_gate kazbek_synchronizer kazbek_async_fifo
+gating_sources_kazbek_read_engine := kazbek_pkg kazbek_clock_gate kazbek_ram_128x64 kazbek_read_engine
+gating_sources_kazbek_packet_parser := kazbek_pkg kazbek_clock_gate kazbek_packet_parser
+gating_sources_kazbek_fit_engine := kazbek_pkg kazbek_clock_gate kazbek_ram_256x32 kazbek_fit_multiplier \
+  kazbek_fit_divider kazbek_fit_log kazbek_fit_engine
+gating_sources_kazbek_sweep_sequencer := kazbek_pkg kazbek_clock_gate kazbek_sweep_sequencer
+gating_clocks = $(if $(filter kazbek_async_fifo,$(1)),write_clk read_clk,clk)
+gating_control = $(if $(filter kazbek_async_fifo,$(1)),off,on)
+
+# The parser gained a test_mode input for its gates, so its golden gets the same input, unused.
+$(GATING_DIR)/golden/rtl/%.sv:
+	@mkdir -p $(@D)
+	git show $(GATING_BASE):rtl/$*.sv > $@
+
+$(GATING_DIR)/golden/rtl/kazbek_packet_parser.sv:
+	@mkdir -p $(@D)
+	git show $(GATING_BASE):rtl/kazbek_packet_parser.sv \
+	  | sed 's/^  input  logic                link_reset,$$/&\n  input  logic                test_mode,/' > $@
+	@grep -q 'test_mode' $@
+
+# one proof folder: $(call gating_proof,FOLDER,TOP,SOURCE_FOLDER)
+define gating_proof
+$(GATING_DIR)/$(1)/proved: $(foreach file,$(gating_sources_$(2)),$(3)/$(file).sv $(GATING_DIR)/golden/rtl/$(file).sv) \
+  tools/equiv_gating.yaml tools/tools.mk
+	@rm -rf $(GATING_DIR)/$(1) && mkdir -p $(GATING_DIR)/$(1)/in
+	$$(call run_unit_reference,$(GATING_DIR)/$(1)/in/golden.v,$(2),$(foreach file,$(gating_sources_$(2)),$(GATING_DIR)/golden/rtl/$(file).sv))
+	$$(call run_unit_reference,$(GATING_DIR)/$(1)/in/rtl.v,$(2),$(foreach file,$(gating_sources_$(2)),$(3)/$(file).sv))
+	$$(call run_unit_synthesis,$(GATING_DIR)/$(1)/in/netlist.v,$(GATING_DIR)/$(1)/in/stages,$(2),$(foreach file,$(gating_sources_$(2)),$(3)/$(file).sv))
+	@( $$(call run_unit_equivalence,$(GATING_DIR)/$(1),$(2),golden,$(call gating_clocks,$(2)),$(call gating_control,$(2))) ); \
+	  status=$$$$?; echo "$(1) against its RTL at $(GATING_BASE): $$$$(sed -n 's/^.*Verdict: //p' $(GATING_DIR)/$(1)/run_golden.log | cut -c 1-120)"; \
+	  test $$$$status -eq 0
+	@( $$(call run_unit_equivalence,$(GATING_DIR)/$(1),$(2),rtl,$(call gating_clocks,$(2)),$(call gating_control,$(2))) ); \
+	  status=$$$$?; echo "$(1) netlist against its new RTL: $$$$(sed -n 's/^.*Verdict: //p' $(GATING_DIR)/$(1)/run_rtl.log | cut -c 1-120)"; \
+	  test $$$$status -eq 0
+	@touch $$@
+endef
+
+$(foreach unit,$(GATING_UNITS),$(eval $(call gating_proof,$(unit),$(unit),rtl)))
+
+equiv-gating:
+	@passed=0; failed=0; for unit in $(GATING_UNITS); do \
+	  if $(MAKE) --no-print-directory $(GATING_DIR)/$$unit/proved; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$unit: failed, see $(GATING_DIR)/$$unit"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# A copy of the lane stop whose read register gate misses LANE_STATE reads must fail its proof.
+GATING_WRONG := $(GATING_DIR)/wrong/rtl
+
+$(GATING_WRONG)/%.sv: rtl/%.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(GATING_WRONG)/kazbek_lane_stop.sv: rtl/kazbek_lane_stop.sv
+	@mkdir -p $(@D)
+	sed 's/\.enable    (select_valid),/.enable    (select_valid \&\& (select_kind != KIND_STATE)),/' $< > $@
+	@! cmp -s $< $@
+
+$(eval $(call gating_proof,wrong_lane_stop,kazbek_lane_stop,$(GATING_WRONG)))
+
+equiv-gating-fail:
+	@rm -f $(GATING_DIR)/wrong_lane_stop/proved
+	@if $(MAKE) --no-print-directory $(GATING_DIR)/wrong_lane_stop/proved; then \
+	  echo "a lane stop with a wrong read gate enable passed its proof"; exit 1; fi
+	@echo "a lane stop with a wrong read gate enable failed its proof, as it must"
+
+.PHONY: equiv-gating equiv-gating-fail
+
+# the gating table: flops by unit in the netlists of GATING_BASE and of the RTL now, with each unit's share of
+# active cycles in the workload run, measured by a probe bound into the testbench
+GATING_BEFORE := $(GATING_DIR)/before
+GATING_ACTIVITY := $(GATING_DIR)/activity
+
+$(GATING_DIR)/base/rtl/%.sv:
+	@mkdir -p $(@D)
+	git show $(GATING_BASE):rtl/$*.sv > $@
+
+$(GATING_BEFORE)/kazbek_ed.v: $(patsubst rtl/%,$(GATING_DIR)/base/rtl/%,$(SYNTH_SOURCES)) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	@echo "synthesis of the sources at $(GATING_BASE), log in $(@D)/synth.log"
+	$(call run_synthesis,$(@D),constraints/func.sdc,$(patsubst rtl/%,$(GATING_DIR)/base/rtl/%,$(SYNTH_SOURCES)))
+
+$(GATING_ACTIVITY):
+	@mkdir -p $@
+
+$(GATING_ACTIVITY)/workload.log: $(RTL_FILES) $(BENCH_FILES) tests/gating_probe.sv $(DESIGN) | $(GATING_ACTIVITY)
+	$(file >$(GATING_ACTIVITY)/cells.sv,$(foreach drive,1 2 3 4 5,$(call CLOCK_GATE_MODEL,$(drive))))
+	@printf '%s\n' $(BENCH_INCLUDES:%=+incdir+%) $(if $(BENCH_TIMESCALE),--timescale $(BENCH_TIMESCALE)) \
+	  $(GATING_ACTIVITY)/cells.sv $(RTL_FILES) $(BENCH_FILES) tests/gating_probe.sv > $(GATING_ACTIVITY)/files.f
+	$(call run_simulation,$(GATING_ACTIVITY)/files.f,$(BENCH_TOP),$(SEED),+test=workload +period_ns=$(BENCH_PERIOD),$@.new) \
+	  && tail -n 1 $@.new | grep -q '^gating:' && grep -qx 'BENCH PASS' $@.new || { tail -n 5 $@.new; exit 1; }
+	@mv $@.new $@
+
+# The counter must fail on a netlist without flops and on one with a statement that it cannot read.
+gating-table: $(GATING_BEFORE)/kazbek_ed.v $(SYNTH_NETLIST) $(GATING_ACTIVITY)/workload.log scripts/unit_flops.py \
+  scripts/gating_table.py
+	@sed '/^  DFFHQN/,/);/d' $(SYNTH_NETLIST) > $(GATING_DIR)/no_flops.v
+	@sed '0,/^  wire /s//  always @(posedge clk_main) q <= d;\n  wire /' $(SYNTH_NETLIST) > $(GATING_DIR)/unread.v
+	@for bad in no_flops unread; do \
+	  if python3 scripts/unit_flops.py $(GATING_DIR)/$$bad.v > /dev/null 2> $(GATING_DIR)/$$bad.log; then \
+	    echo "the flop counter passed $$bad.v"; exit 1; fi; sed "s/^/$$bad: /" $(GATING_DIR)/$$bad.log; done
+	python3 scripts/gating_table.py $(GATING_BEFORE)/kazbek_ed.v $(SYNTH_NETLIST) $(GATING_ACTIVITY)/workload.log \
+	  > $(GATING_DIR)/table.txt
+	@cat $(GATING_DIR)/table.txt
+
+.PHONY: gating-table
+
 # layout stages, in order: each reads the last one's database (the first reads the netlist) and writes
 # build/flow/STAGE.odb and build/flow/STAGE.def
 STAGES := floorplan pdn scan_swap place cts route route_repair finish
