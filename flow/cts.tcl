@@ -11,12 +11,19 @@ detailed_placement
 
 # The builder would put the SRAMs on a macro tree of their own, clocked well
 # ahead of the flops, so their clock pins are taken off before the tree is
-# built and hung on the register tree afterwards.
+# built and hung on the register tree afterwards. A gated SRAM is found by the
+# clock-gate cell that drives its clock net: the gate's clock pin is taken off
+# instead, and the gate takes the place of the SRAM's leaf buffer.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm $macro_clock_pin]
-    lappend macro_clocks $pin [[$pin getNet] getName]
+    set macro_pin [$inst findITerm $macro_clock_pin]
+    set pin $macro_pin
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set pin [[$driver getInst] findITerm CLK]
+    }
+    lappend macro_clocks $pin [[$pin getNet] getName] $macro_pin
     $pin disconnect
   }
 }
@@ -65,15 +72,16 @@ proc driver_place {net} {
   return {}
 }
 
-# Each SRAM gets a leaf buffer of its own, fed from the net that feeds the
-# nearest leaf buffer, so it sits at the depth of the flops without loading their leaf.
+# Each SRAM gets a leaf buffer of its own, or its clock gate, fed from the net
+# that feeds the nearest leaf buffer, so it sits at the depth of the flops
+# without loading their leaf.
 set leaves [dict create]
 set dbu [$block getDbUnitsPerMicron]
-foreach {pin root} $macro_clocks {
+foreach {pin root macro_pin} $macro_clocks {
   if {![dict exists $leaves $root]} {
     dict set leaves $root [leaf_nets [$block findNet $root]]
   }
-  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance inf
   foreach net [dict get $leaves $root] {
@@ -86,10 +94,15 @@ foreach {pin root} $macro_clocks {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   $pin connect [[$leaf_buffer findITerm A] getNet]
-  set macro_name [[$pin getInst] getName]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $macro_name/$macro_clock_pin] \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name clkbuf_macro -net_name clknet_macro
-  utl::report [format "%-60s beside %s" $macro_name [$leaf_buffer getName]]
+  set inst [$pin getInst]
+  if {$pin eq $macro_pin} {
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name clkbuf_macro -net_name clknet_macro
+  } else {
+    $inst setLocation $pin_x $pin_y
+    $inst setPlacementStatus PLACED
+  }
+  utl::report [format "%-60s beside %s" [[$macro_pin getInst] getName] [$leaf_buffer getName]]
 }
 detailed_placement
 
@@ -133,5 +146,6 @@ report_checks -path_delay min -scenes $hold_corner -group_path_count 2 -format f
 report_clock_skew -scenes $lib_corner
 report_clock_skew -scenes $hold_corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source $flow_dir/macro_gate_report.tcl
 
 write_stage

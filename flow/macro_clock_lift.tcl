@@ -1,6 +1,6 @@
 # SRAM clocks moved up the tree, once it is built
 #
-# Each SRAM hangs on a clock buffer of its own at the depth of the registers. The SRAMs need 50 ps of hold at
+# Each SRAM hangs on a clock buffer or clock gate of its own at the depth of the registers. The SRAMs need 50 ps of hold at
 # every input, and their data and address come from registers at that depth or behind clock gates, so each
 # such pin took two or more hold buffers. Fed from a net higher in the tree, the SRAMs are clocked about one
 # buffer earlier, which their input paths have the setup slack for.
@@ -15,14 +15,24 @@ proc tree_net_above {net levels} {
   return $net
 }
 
+# the driver of each SRAM clock pin: its leaf buffer, or its clock gate
 set lifted 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf_macro* [$inst getName]]} {
-    set pin [$inst findITerm A]
-    set above [tree_net_above [$pin getNet] $macro_clock_lift]
-    $pin disconnect
-    $pin connect $above
-    incr lifted
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set driver [[[$inst findITerm $macro_clock_pin] getNet] getFirstOutput]
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match ICG* $master]} {
+    set pin [[$driver getInst] findITerm CLK]
+  } elseif {[string match clkbuf_macro* [[$driver getInst] getName]]} {
+    set pin [[$driver getInst] findITerm A]
+  } else {
+    utl::error FLW 31 "[$inst getName]: clock pin driven by [[$driver getInst] getName] ($master), not by its leaf buffer or gate"
+  }
+  set above [tree_net_above [$pin getNet] $macro_clock_lift]
+  $pin disconnect
+  $pin connect $above
+  incr lifted
 }
-utl::report "SRAM clock buffers moved up $macro_clock_lift levels: $lifted"
+utl::report "SRAM clock drivers moved up $macro_clock_lift levels: $lifted"
