@@ -168,6 +168,16 @@ switch $kind {
       $clock_pin connect $previous
     }
     puts "eight buffers ahead of [llength $registers] registers, the first [$first getName]"
+
+    # and the first SRAM's clock gate at the smallest drive
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        $gate swapMaster [$db findMaster ICGx1_ASAP7_75t_L]
+        puts "[$gate getName] of [$inst getName] swapped to ICGx1"
+        break
+      }
+    }
   }
   default {
     puts "unknown fault $kind"

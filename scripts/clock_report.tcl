@@ -177,7 +177,8 @@ dict for {group nets} $group_nets {
 }
 
 # limits
-foreach {name variable} {CLOCK_SKEW_LIMIT skew_limit CLOCK_INSERTION_LIMIT insertion_limit CLOCK_LANE_LIMIT lane_limit} {
+foreach {name variable} {CLOCK_SKEW_LIMIT skew_limit CLOCK_INSERTION_LIMIT insertion_limit CLOCK_LANE_LIMIT lane_limit
+                          CLOCK_MACRO_SLEW_LIMIT macro_slew_limit} {
   if {![info exists ::env($name)]} {
     puts "FAIL setup: $name is not set"
     exit 1
@@ -273,7 +274,47 @@ puts [join $lane_lines \n]
 puts "farthest port registers from the mean:"
 puts [join $farthest_registers \n]
 
+# SRAM clock pins: the worst rising or falling slew at each corner, held to the typical corner's limit
+set macro_slews [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/$macro_clock_pin"]
+  foreach corner $corners {
+    sta::with_output_to_variable line {report_slews -scenes $corner $pin}
+    if {![regexp {\^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)} $line -> rise_min rise_max fall_min fall_max]} {
+      check "$mode SRAM clock slew $corner" 0 "unparsed slew of [get_full_name $pin]: $line"
+      continue
+    }
+    dict lappend macro_slews $corner [list [expr {max($rise_max, $fall_max)}] [get_full_name $pin]]
+  }
+}
+puts "SRAM clock pin slew (ps):"
+foreach corner $corners {
+  if {![dict exists $macro_slews $corner]} {
+    continue
+  }
+  foreach item [lsort -real -decreasing -index 0 [dict get $macro_slews $corner]] {
+    puts [format "%-6s %-3s %6.1f %s" $mode $corner {*}$item]
+  }
+}
+
 # targets
+foreach corner $corners {
+  set slews [expr {[dict exists $macro_slews $corner] ? [dict get $macro_slews $corner] : {}}]
+  if {[llength $slews] == 0} {
+    check "$mode SRAM clock slew $corner" 0 "no SRAM clock pin has a slew"
+    continue
+  }
+  set worst [lindex [lsort -real -decreasing -index 0 $slews] 0]
+  if {$corner eq "TT"} {
+    check "$mode SRAM clock slew $corner" [expr {[lindex $worst 0] <= $macro_slew_limit}] \
+      [format "%d pins, worst %.1f ps at %s, at most %.1f" [llength $slews] {*}$worst $macro_slew_limit]
+  } else {
+    puts [format "INFO %s SRAM clock slew %s: %d pins, worst %.1f ps at %s" $mode $corner [llength $slews] {*}$worst]
+  }
+}
 foreach result $results {
   lassign $result clock corner high skew spread spread_limit lane_spread lane_count port_count
   set label "$mode $clock $corner"
