@@ -311,24 +311,30 @@ $(CELL_DIR):
 $(CELL_MODELS): $(STAMPS)/cells.sha | $(CELL_DIR)
 	CELL_LIBERTY_DIR=$(CELL_LIBERTY_DIR) CELL_MODELS=$@ yosys -q -c scripts/cell_models.tcl > $(CELL_DIR)/cells.log 2>&1
 
-# scan flush: every chain of the layout's netlist shifted at 200 MHz and checked against its stitched length
+# scan flush: every chain of the layout's netlist shifted at 200 MHz and checked against its stitched length,
+# $(call scan_flush,LAYOUT,FOLDER,STAMP)
 SCAN_LAYOUT ?= $(FLOW_DIR)/$(lastword $(STAGES)).odb
 SCAN_DIR := $(BUILD)/scan_flush
 
-$(STAMPS)/scan_flush.sha: $(SCAN_LAYOUT) $(CELL_MODELS) FORCE
-	$(call stamp,$(SCAN_LAYOUT) $(CELL_MODELS) $(MACRO_MODELS) scripts/write_scan_netlist.tcl tests/scan_flush_tb.sv tools/tools.mk,SEED=$(SEED))
+define scan_flush
+$(STAMPS)/$(3).sha: $(1) $(CELL_MODELS) FORCE
+	$$(call stamp,$(1) $(CELL_MODELS) $(MACRO_MODELS) scripts/write_scan_netlist.tcl scripts/scan_chain_walk.tcl \
+	  tests/scan_flush_tb.sv tools/tools.mk,SEED=$(SEED))
 
-$(SCAN_DIR)/passed: $(STAMPS)/scan_flush.sha
-	@mkdir -p $(SCAN_DIR)
-	@rm -f $@
-	SCAN_LAYOUT=$(SCAN_LAYOUT) SCAN_NETLIST=$(SCAN_DIR)/netlist.v SCAN_CHAINS=$(SCAN_DIR)/chains.txt \
-	  $(call run_layout_script,scripts/write_scan_netlist.tcl,$(SCAN_DIR)/netlist.log)
+$(2)/passed: $(STAMPS)/$(3).sha
+	@mkdir -p $(2)
+	@rm -f $$@
+	SCAN_LAYOUT=$(1) SCAN_NETLIST=$(2)/netlist.v SCAN_CHAINS=$(2)/chains.txt \
+	  $$(call run_layout_script,scripts/write_scan_netlist.tcl,$(2)/netlist.log)
 	@printf '%s\n' --timescale 1ns/1ps $(CELL_MODELS) $(MACRO_MODELS) \
-	  $(SCAN_DIR)/netlist.v tests/scan_flush_tb.sv > $(SCAN_DIR)/files.f
-	$(call run_simulation,$(SCAN_DIR)/files.f,scan_flush_tb,$(SEED),+chains=$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/run.log) \
-	  || { grep -E '^chain|passed, [0-9]+ failed|ERROR' $(SCAN_DIR)/run.log; exit 1; }
-	@grep -E '^chain|passed, [0-9]+ failed' $(SCAN_DIR)/run.log
-	@touch $@
+	  $(2)/netlist.v tests/scan_flush_tb.sv > $(2)/files.f
+	$$(call run_simulation,$(2)/files.f,scan_flush_tb,$(SEED),+chains=$(2)/chains.txt,$(2)/run.log) \
+	  || { grep -E '^chain|passed, [0-9]+ failed|ERROR' $(2)/run.log; exit 1; }
+	@grep -E '^chain|passed, [0-9]+ failed' $(2)/run.log
+	@touch $$@
+endef
+
+$(eval $(call scan_flush,$(SCAN_LAYOUT),$(SCAN_DIR),scan_flush))
 
 scan-flush: $(SCAN_DIR)/passed
 
@@ -651,7 +657,8 @@ handoff_layout_eco := $(ECO_LAYOUT_DIR)/eco
 # the netlist and parasitics that the last stage of each revision writes beside its database
 $(FLOW_DIR)/finish.v $(FLOW_DIR)/finish.spef: $(FLOW_DIR)/finish.odb ;
 $(ECO_LAYOUT_DIR)/eco.v $(ECO_LAYOUT_DIR)/eco.spef: $(ECO_LAYOUT_DIR)/eco.odb ;
-handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/kazbek_ed,.odb .def .gds .lef .v _func.sdc _shift.sdc _phy_pins.txt) \
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/kazbek_ed,.odb .def .gds .lef .v _func.sdc _shift.sdc _phy_pins.txt \
+  _scan_chains.txt) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/kazbek_ed_$(corner).lib $(HANDOFF_DIR)/$(1)/kazbek_ed_$(corner).spef)
 PHY_VIEWS := $(HANDOFF_DIR)/kazbek_ed_phy.lef $(HANDOFF_DIR)/kazbek_ed_phy.v
 HANDOFF_VIEWS := $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_views,$(revision))) $(PHY_VIEWS)
@@ -699,6 +706,67 @@ $(foreach revision,$(HANDOFF_REVISIONS),\
 $(PHY_VIEWS) &: $(FLOW_DIR)/finish.def scripts/phy_blackbox.py | $(HANDOFF_DIR)/base
 	python3 scripts/phy_blackbox.py $< $(PHY_VIEWS)
 
+# Scan chain description of each revision, walked on its routed database, and the late change's own scan
+# flush, which the description is read back against
+ECO_SCAN_DIR := $(ECO_DIR)/scan_flush
+scan_flush_dir_base := $(SCAN_DIR)
+scan_flush_dir_eco := $(ECO_SCAN_DIR)
+
+$(eval $(call scan_flush,$(ECO_LAYOUT_DIR)/eco.odb,$(ECO_SCAN_DIR),scan_flush_eco))
+
+scan-flush-eco: $(ECO_SCAN_DIR)/passed
+
+define handoff_scan_chains
+$(HANDOFF_DIR)/$(1)/kazbek_ed_scan_chains.txt: $(2).odb scripts/write_scan_chains.tcl scripts/scan_chain_walk.tcl \
+  | $(HANDOFF_DIR)/$(1)/work
+	SCAN_LAYOUT=$(2).odb SCAN_DESCRIPTION=$$@ \
+	  $$(call run_layout_script,scripts/write_scan_chains.tcl,$(HANDOFF_DIR)/$(1)/work/scan_chains.log) \
+	  || { grep -E '^FAIL|ERROR' $(HANDOFF_DIR)/$(1)/work/scan_chains.log; exit 1; }
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_scan_chains,$(revision),$(handoff_layout_$(revision)))))
+
+scan-chains-check: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/kazbek_ed_scan_chains.txt \
+  $(scan_flush_dir_$(revision))/passed) scripts/check_scan_chains.py
+	@$(foreach revision,$(HANDOFF_REVISIONS),\
+	  python3 scripts/check_scan_chains.py $(HANDOFF_DIR)/$(revision)/kazbek_ed_scan_chains.txt \
+	    $(scan_flush_dir_$(revision))/chains.txt $(scan_flush_dir_$(revision))/run.log \
+	    | sed 's/^/$(revision) scan chains: /' || exit 1;)
+
+# The description of the base with one length changed, and with two scan outputs swapped, must fail the
+# read-back. Each layout fault below must stop the description with its own message and leave no file.
+SCAN_FAULT_DIR := $(HANDOFF_DIR)/base/work/scan_faults
+SCAN_LAYOUT_FAULTS := break fork swap unconnected
+scan_fault_break := FAIL chain 3: breaks after
+scan_fault_fork := FAIL chain 6: forks after
+scan_fault_swap := FAIL chain 1: ends on scan_out\[2\]
+scan_fault_unconnected := FAIL chain 4: scan_in\[4\] is not connected
+
+scan-chains-check-fail: $(HANDOFF_DIR)/base/kazbek_ed_scan_chains.txt $(SCAN_DIR)/passed scripts/check_scan_chains.py \
+  scripts/scan_chain_faults.tcl scripts/write_scan_chains.tcl
+	@mkdir -p $(SCAN_FAULT_DIR)
+	@awk '$$1 == 3 { $$5 += 1 } { print }' $< > $(SCAN_FAULT_DIR)/length.txt
+	@awk '$$1 == 5 { $$3 = "scan_out[6]" } $$1 == 6 { $$3 = "scan_out[5]" } { print }' $< > $(SCAN_FAULT_DIR)/ports.txt
+	@for fault in length ports; do \
+	  if cmp -s $< $(SCAN_FAULT_DIR)/$$fault.txt || python3 scripts/check_scan_chains.py $(SCAN_FAULT_DIR)/$$fault.txt \
+	    $(SCAN_DIR)/chains.txt $(SCAN_DIR)/run.log > $(SCAN_FAULT_DIR)/$$fault.log; then \
+	    echo "a description with a wrong $$fault passed the read-back"; exit 1; fi; \
+	  grep -E '^FAIL|passed' $(SCAN_FAULT_DIR)/$$fault.log | sed "s/^/wrong $$fault: /"; \
+	done
+	@$(foreach fault,$(SCAN_LAYOUT_FAULTS),\
+	  SCAN_LAYOUT=$(handoff_layout_base).odb SCAN_FAULT=$(fault) SCAN_FAULT_OUT=$(SCAN_FAULT_DIR)/$(fault).odb \
+	    $(call run_layout_script,scripts/scan_chain_faults.tcl,$(SCAN_FAULT_DIR)/$(fault).log) || exit 1; \
+	  rm -f $(SCAN_FAULT_DIR)/$(fault).txt; \
+	  if SCAN_LAYOUT=$(SCAN_FAULT_DIR)/$(fault).odb SCAN_DESCRIPTION=$(SCAN_FAULT_DIR)/$(fault).txt \
+	    $(call run_layout_script,scripts/write_scan_chains.tcl,$(SCAN_FAULT_DIR)/chains_$(fault).log); then \
+	    echo "layout fault $(fault): the description was written"; exit 1; fi; \
+	  grep '^FAIL chain' $(SCAN_FAULT_DIR)/chains_$(fault).log | sed 's/^/layout fault $(fault): /'; \
+	  grep -q '^$(scan_fault_$(fault))' $(SCAN_FAULT_DIR)/chains_$(fault).log && test ! -e $(SCAN_FAULT_DIR)/$(fault).txt \
+	    || { echo "layout fault $(fault): no '$(scan_fault_$(fault))'"; exit 1; };)
+	@rm -f $(SCAN_FAULT_DIR)/*.odb
+
+.PHONY: scan-flush-eco scan-chains-check scan-chains-check-fail
+
 handoff: $(HANDOFF_VIEWS)
 
 # each revision's views read back by the open timer, one corner or mode a session: pins of LEF, Liberty and
@@ -714,7 +782,7 @@ phy_elaborate = read_verilog -lib $(HANDOFF_DIR)/$(1)/kazbek_ed.v; read_verilog 
   read_verilog tests/phy_top.v; hierarchy -check -top phy_top; check -assert
 
 handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check_handoff_netlist.tcl tests/handoff_top.v \
-  scripts/check_abutment.py tests/phy_top.v scripts/check_view_corners.py
+  scripts/check_abutment.py tests/phy_top.v scripts/check_view_corners.py scan-chains-check scan-chains-check-fail
 	@for revision in $(HANDOFF_REVISIONS); do \
 	  work=$(HANDOFF_DIR)/$$revision/work; \
 	  for corner in $(HANDOFF_CORNERS); do \
