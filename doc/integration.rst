@@ -63,6 +63,8 @@ Views
      - The block's own constraints in functional and scan shift mode
    * - ``kazbek_ed_phy_pins.txt``
      - Order of the PHY pins along the south edge
+   * - ``kazbek_ed_scan_chains.txt``
+     - Scan chains: ports, clock, length, polarity and end flops
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,73 @@ checks that every pin faces its partner on the same layer with no pin
 left over, that the order along x is the same, and that the Verilog ports
 match, and elaborates ``tests/phy_top.v``, which joins the two by port
 name. It also requires a copy with two pins swapped to fail.
+
+Scan chains
+-----------
+
+The block has 19 scan chains, stitched by place after placement and
+reordered by clock leaf after the clock tree. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 are two a lane column
+(column n holds chains 2n and 2n+1), 16 and 17 cover the middle column and
+18 holds every ``clk_fabric`` flop. A chain shifts on the rising edge of
+its own clock while ``test_mode`` and ``scan_en`` are 1. The kit's scan
+flops have only an inverted output, so each flop passes QN to the next
+scan input, and a chain with an odd number of flops gives out the
+complement of what was shifted in. Some scan inputs are fed through
+buffers and none through an inverter, so in both revisions ``inversions``
+equals ``flops``.
+
+``kazbek_ed_scan_chains.txt`` lists the chains of its revision, one line a
+chain after one header line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``chain``
+     - Index n of the chain
+   * - ``scan_in``, ``scan_out``
+     - Its input and output port
+   * - ``clock``
+     - ``clk_main`` or ``clk_fabric``, the port that clocks all its flops
+       (through the clock tree and clock gates)
+   * - ``flops``
+     - Length, which is the number of shift cycles from ``scan_in`` to
+       ``scan_out``
+   * - ``inversions``
+     - Inversions between the two ports, QN outputs and inverters together
+   * - ``inverted``
+     - ``yes`` where ``inversions`` is odd, so that ``scan_out`` gives the
+       complement of the bit shifted in
+   * - ``first``, ``last``
+     - The flop next to ``scan_in`` and the one next to ``scan_out``, named
+       as in the DEF (brackets escaped)
+
+For example, chain 1 in the base and in the late change, which adds lane
+0's overflow flop to it:
+
+.. code-block:: text
+
+   # chain scan_in scan_out clock flops inversions inverted first last
+   1 scan_in[1] scan_out[1] clk_main 1022 1022 no g_lane\[0\].u_lane.u_accumulator.sum_count\[40\]$_DFFE_PP_ g_lane\[0\].u_lane.u_stop.response_out\[62\]$_DFF_P_
+   1 scan_in[1] scan_out[1] clk_main 1023 1023 yes g_lane\[0\].u_lane.u_accumulator.sum_count\[40\]$_DFFE_PP_ g_lane\[0\].u_lane.u_stop.response_out\[62\]$_DFF_P_
+
+The late change puts its 8 flops on chains 1, 2, 4, 6, 8, 10, 12 and 13,
+one each, so those chains are one flop longer and change polarity. The
+file, not this description, gives the lengths.
+
+``scripts/write_scan_chains.tcl`` writes the file from the routed database.
+It walks each chain from ``scan_in`` through buffers and inverters to the
+next scan input and on from that flop's output, and writes nothing when a
+chain breaks, forks, ends on another chain's output or starts from an
+unconnected port, or when a flop with a scan input is on no chain.
+``make handoff-check`` reads the file back against the scan flush of the
+same layout (``make scan-flush`` for the base, ``make scan-flush-eco`` for
+the late change). The flush simulates the routed netlist, shifts a pattern
+through every chain and measures its length and polarity, and the ports,
+lengths and polarities of the two must agree on every chain. A copy of the
+description with one length changed and one with two outputs swapped must
+fail this comparison, and layouts with a chain broken, forked, swapped
+with another or cut from its input must stop the walk
+(``make scan-chains-check-fail``).
