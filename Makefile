@@ -18,8 +18,11 @@ SCAN_CHAIN_LIMIT := 2000
 CLOCK_SKEW_LIMIT := 30
 CLOCK_INSERTION_LIMIT := 400
 CLOCK_LANE_LIMIT := 10
+# slew at the SRAM clock pins, behind their clock gates, at TT (ps): the sign-off bar on every clock pin in ASAP7
+CLOCK_MACRO_SLEW_LIMIT := 60
 TARGET_LIMITS = CHECK_SLVT_LIMIT=$(SLVT_LIMIT) CHECK_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_LANE_LIMIT=$(CLOCK_LANE_LIMIT)
+  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_LANE_LIMIT=$(CLOCK_LANE_LIMIT) \
+  CLOCK_MACRO_SLEW_LIMIT=$(CLOCK_MACRO_SLEW_LIMIT)
 DESIGN ?= design.json
 CONFIG ?= signoff/kazbek_ed.toml
 
@@ -487,7 +490,7 @@ bad_targets_slvt := SLVT+share
 bad_targets_pins := pin+places pin+layers
 bad_targets_chains := scan+chains scan+chain+lengths
 bad_targets_clock := func+clk_main+SS+insertion func+clk_main+SS+skew func+clk_main+SS+port+registers \
-  func+clk_main+SS+lanes
+  func+clk_main+SS+lanes func+SRAM+clock+slew+TT
 
 check-targets-fail: $(EARLY_LAYOUT) $(FLOW_DIR)/cts.def
 	@mkdir -p $(BAD_DIR)
@@ -593,6 +596,36 @@ $(ECO_DIR)/cells_changed.txt: $(ECO_BASE_DIR)/kazbek_ed.v $(ECO_SYNTH_DIR)/kazbe
 	@sed '/^$$/q' $@
 
 eco-rtl: $(ECO_DIR)/bench_passed $(ECO_DIR)/cells_changed.txt
+
+# memory fills: the trace of tests/fill_trace.sv on the base and late-change benches, where every fill must
+# reach all SRAM models in time; models that refill on their own (gated) clock must come out short
+FILL_DIR := $(BUILD)/fill_trace
+FILL_RUNS := base:memory_start eco:memory_start eco:long_count
+
+fill-trace: $(BENCH_DIR)/passed $(ECO_DIR)/bench_passed tests/fill_trace.sv scripts/check_fill_trace.py
+	@mkdir -p $(FILL_DIR)
+	@failed=0; for run in $(FILL_RUNS); do \
+	  bench=$${run%%:*}; test=$${run##*:}; log=$(FILL_DIR)/$${bench}_$${test}.log; \
+	  if [ $$bench = eco ]; then files=$(ECO_DIR)/files.f; else files=$(BENCH_DIR)/files.f; fi; \
+	  { cat $$files; echo tests/fill_trace.sv; } > $(FILL_DIR)/$$bench.f; \
+	  $(call run_simulation,$(FILL_DIR)/$$bench.f,$(BENCH_TOP),$(SEED),+test=$$test +period_ns=$(BENCH_PERIOD),$$log) \
+	    || { echo "fill trace $$bench $$test: bench failed, see $$log"; failed=$$((failed + 1)); continue; }; \
+	  python3 scripts/check_fill_trace.py $$log | sed "s/^/$$bench $$test: /" || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# the same trace with models that refill on their clock, as before the SRAM clocks were gated
+fill-trace-fail: $(BENCH_DIR)/passed tests/fill_trace.sv scripts/check_fill_trace.py
+	@mkdir -p $(FILL_DIR)/clocked
+	@for model in $(MACRO_MODELS); do \
+	  sed 's/always @(fakeram_trace_pkg::fill_epoch)/always @(posedge clk)/' $$model > $(FILL_DIR)/clocked/$$(basename $$model); \
+	  grep -q 'always @(posedge clk)' $(FILL_DIR)/clocked/$$(basename $$model) || exit 1; \
+	done
+	@sed $(foreach model,$(MACRO_MODELS),-e 's#^$(model)$$#$(FILL_DIR)/clocked/$(notdir $(model))#') $(BENCH_DIR)/files.f \
+	  > $(FILL_DIR)/clocked.f && echo tests/fill_trace.sv >> $(FILL_DIR)/clocked.f
+	@$(call run_simulation,$(FILL_DIR)/clocked.f,$(BENCH_TOP),$(SEED),+test=memory_start +period_ns=$(BENCH_PERIOD),$(FILL_DIR)/clocked.log) || true
+	python3 scripts/check_fill_trace.py --expect-short $(FILL_DIR)/clocked.log
+
+.PHONY: fill-trace fill-trace-fail
 
 # The same change on the routed base: a target netlist with the base's scan chains, each new register behind
 # its lane's read_data[7], then flow/eco.tcl on the base database.

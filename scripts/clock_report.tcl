@@ -282,7 +282,9 @@ foreach inst [$block getInsts] {
   }
   set pin [get_pins "[$inst getName]/$macro_clock_pin"]
   foreach corner $corners {
-    sta::with_output_to_variable line {report_slews -scenes $corner $pin}
+    sta::redirect_string_begin
+    report_slews -scenes $corner $pin
+    set line [sta::redirect_string_end]
     if {![regexp {\^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)} $line -> rise_min rise_max fall_min fall_max]} {
       check "$mode SRAM clock slew $corner" 0 "unparsed slew of [get_full_name $pin]: $line"
       continue
