@@ -264,9 +264,21 @@ Clocking, scan and clock gating
 -------------------------------
 
 Clock gates are ``kazbek_clock_gate`` (an ICG cell with its test enable on
-``test_mode``). A lane's input stage, generator and detectors stop when
-the lane is disabled; configuration, snapshot and FIFO storage registers
-are gated by their load enables. Scan flops are swapped in after the
+``test_mode``, of drive 1 unless its ``DRIVE`` parameter picks another). A
+lane's input stage, generator and detectors stop when the lane is
+disabled; configuration, snapshot and FIFO storage registers are gated by
+their load enables. The fit engine, read engine, packet parser, the FIFO
+output registers, each lane's read register and its sweep rewind point
+are gated in groups by the enables their registers already had. The lane
+data path compares every cycle and stays on the free clock.
+
+Every SRAM macro is clocked through a gate of its own in its wrapper, at
+drive 5 so that it can drive the macro's 25 fF clock pin. The gate opens
+for the request that drives the macro's chip enable, so an idle macro
+takes no clock edge, and ``test_mode`` holds it open. Its read data stays
+as it was while the clock is stopped, as with the chip enable low. The
+requests are decoded from sequencer, accumulator, stop, read-engine and
+fit-engine state, so each gate enable is a timed path. Scan flops are swapped in after the
 floorplan and stitched by location after a first global placement; the
 RTL carries the scan ports with ``scan_out`` tied low.
 
@@ -274,17 +286,25 @@ Both clocks enter on the west edge. The tree builder runs a trunk from
 the ``clk_main`` pin to the middle of the die and splits it from there
 over the lane columns, so every lane's PHY registers sit at about the
 same depth. Gated branches are balanced with the free ones by the same
-builder, and the SRAM clock pins are taken off before the tree is built
-and hung on leaves of the register tree afterwards, each behind a buffer
-of its own. ``clk_fabric`` has its own tree in the middle column.
+builder. The SRAM clock gates are taken off before the tree is built and
+hung on the register tree afterwards, each placed at its macro's clock
+pin and fed from the net two levels above the leaf buffer nearest to the
+pin. The lift makes up for the gate's own delay, which is about 30 ps at
+FF longer than that of a leaf buffer, and keeps the macros clocked ahead
+of the registers that drive their inputs, whose 50 ps of macro hold would
+otherwise take hold buffers. The launch registers stay on their own
+leaves. ``clk_fabric`` has its own tree in the middle column.
 
 A lane's PHY input registers all sit behind its front clock gate, and the
-builder leaves the eight gated branches up to 9 ps apart. The clock tree
-stage therefore trims them (``flow/lane_clock_trim.tcl``): the buffers
-right behind an early lane's gate are stepped down in size until its
-mean arrival at the slow corner is within 2 ps of the latest lane, as
-long as the clock slew aim of 45 ps holds. On the frozen netlist this
-took the estimated spread from 9.1 to 4.0 ps.
+builder leaves the eight gated branches up to 30 ps apart. The clock tree
+stage therefore trims them (``flow/lane_clock_trim.tcl``). A lane more
+than 12 ps behind the earliest has its gate fed from the tree net one
+level up, which makes it about one stage earlier. Then the buffers right
+behind an early lane's gate are stepped down in size, all together and
+then one at a time, until its mean arrival at the slow corner is within
+2 ps of the latest lane, as long as the clock slew aim of 45 ps holds.
+Tree cells are at most 100 um apart: left free, the builder drew trunk
+wires of up to 144 um with 55 to 65 ps stages at SS.
 
 The routed trees are held to the targets below at SS, TT and FF in both
 modes, measured on the register clock pins (SRAMs and clock gates are not
@@ -334,3 +354,12 @@ stage now keeps the outline whatever the netlist asks for, and warns when
 they differ. From here on an RTL change needs a reason from a
 report, a review or a failing test, and later functional changes are made
 as ECOs on the routed base, with the RTL and tests changed by patches.
+
+The freeze was lifted once after release 1.0, for the power recovery
+alone. The sign-off power report of that release gave 233.2 mW on the
+workload, against the limit of 150 mW, and 106.5 mW of it was the SRAM
+macros' clock-pin energy and leakage, with every macro clocked every
+cycle. The changes are
+the SRAM clock gates and the register gates by unit of the clocking
+section. Outline, pins and pin order stay as frozen, and the late change
+is made again on the new routed base.

@@ -35,7 +35,8 @@ if {[file exists $hook_dir/cts.tcl]} {
 }
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -distance_between_buffers $clock_buffer_distance \
+  {*}$clock_tree_options
 
 # Leaf nets of a clock net through buffers alone, so gated branches are left out
 proc leaf_nets {net} {

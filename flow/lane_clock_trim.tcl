@@ -1,9 +1,9 @@
 # Lane clock trim, after the trees are built and their wires estimated
 #
 # The PHY input registers of each lane sit behind that lane's front clock gate, and the tree builder balances
-# the eight gated branches only to within about 10 ps of each other. The buffers right behind an early lane's
+# the eight gated branches only to within 10 to 30 ps of each other. The buffers right behind an early lane's
 # gate are therefore made smaller, one step at a time, until the lane's mean arrival comes within the
-# tolerance of the latest lane, or the next step would overshoot it or break the clock slew aim.
+# tolerance of the latest lane, or every next step would overshoot it or break the clock slew aim.
 
 proc lane_arrival {lane} {
   set total 0.0
@@ -52,34 +52,77 @@ set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 utl::report [format "lane clock arrivals before the trim: %s" \
                [join [lmap lane [dict keys $arrivals] {format "%.1f" [dict get $arrivals $lane]}]]]
 
+# A lane that the builder left a tree stage or more behind the earliest one can only be brought back by
+# feeding its gate from the tree net one level up, which makes it about one stage earlier. The steps below
+# then slow it down again as far as it needs.
+set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+dict for {lane arrival} $arrivals {
+  if {$arrival - $earliest <= $lane_lift_margin} {
+    continue
+  }
+  set block [ord::get_db_block]
+  set clock_pin [[$block findInst "g_lane\[$lane\].u_lane.u_front.u_front_gate.g_x1.u_icg"] findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+  estimate_parasitics -placement
+  set lifted [lane_arrival $lane]
+  if {$lifted >= $arrival} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    continue
+  }
+  utl::report [format "lane %d: front gate fed one level up, %.1f -> %.1f ps" $lane $arrival $lifted]
+  dict set arrivals $lane $lifted
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+# one rung down the ladder for each of the cells given, or nothing if one of them is at the bottom
+proc ladder_step {insts} {
+  global trim_ladder
+  set step {}
+  foreach inst $insts {
+    set rung [lsearch -exact $trim_ladder [[$inst getMaster] getName]]
+    if {$rung < 0 || $rung + 1 >= [llength $trim_ladder]} {
+      return {}
+    }
+    lappend step $inst [[$inst getMaster] getName] [lindex $trim_ladder [expr {$rung + 1}]]
+  }
+  return $step
+}
+
+# All the buffers behind the gate are stepped together while that fits, then one at a time for the rest.
 dict for {lane arrival} $arrivals {
   set loads [gate_loads $lane]
   while {$latest - $arrival > $lane_trim_tolerance} {
-    set step {}
-    foreach inst $loads {
-      set rung [lsearch -exact $trim_ladder [[$inst getMaster] getName]]
-      if {$rung < 0 || $rung + 1 >= [llength $trim_ladder]} {
-        set step {}
+    set kept 0
+    foreach step [list [ladder_step $loads] {*}[lmap inst $loads {ladder_step [list $inst]}]] {
+      if {[llength $step] == 0} {
+        continue
+      }
+      foreach {inst old new} $step {
+        $inst swapMaster [[ord::get_db] findMaster $new]
+      }
+      estimate_parasitics -placement
+      set trimmed [lane_arrival $lane]
+      if {$trimmed <= $latest + $lane_trim_tolerance && [worst_load_slew $loads] <= $clock_max_slew} {
+        set arrival $trimmed
+        set kept 1
         break
       }
-      lappend step $inst [[$inst getMaster] getName] [lindex $trim_ladder [expr {$rung + 1}]]
-    }
-    if {[llength $step] == 0} {
-      break
-    }
-    foreach {inst old new} $step {
-      $inst swapMaster [[ord::get_db] findMaster $new]
-    }
-    estimate_parasitics -placement
-    set trimmed [lane_arrival $lane]
-    if {$trimmed > $latest + $lane_trim_tolerance || [worst_load_slew $loads] > $clock_max_slew} {
       foreach {inst old new} $step {
         $inst swapMaster [[ord::get_db] findMaster $old]
       }
       estimate_parasitics -placement
+    }
+    if {!$kept} {
       break
     }
-    set arrival $trimmed
   }
   dict set arrivals $lane $arrival
 }

@@ -25,14 +25,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [[[$driver getInst] getMaster] getName]
   if {[string match ICG* $master]} {
     set pin [[$driver getInst] findITerm CLK]
+    set levels $macro_gate_lift
   } elseif {[string match clkbuf_macro* [[$driver getInst] getName]]} {
     set pin [[$driver getInst] findITerm A]
+    set levels $macro_clock_lift
   } else {
     utl::error FLW 31 "[$inst getName]: clock pin driven by [[$driver getInst] getName] ($master), not by its leaf buffer or gate"
   }
-  set above [tree_net_above [$pin getNet] $macro_clock_lift]
+  set above [tree_net_above [$pin getNet] $levels]
   $pin disconnect
   $pin connect $above
+  utl::report "[$inst getName]: $master moved up $levels levels"
   incr lifted
 }
-utl::report "SRAM clock drivers moved up $macro_clock_lift levels: $lifted"
+utl::report "SRAM clock drivers moved up: $lifted"

@@ -92,11 +92,19 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 # slower than the tree's estimate, so it aims lower, at the slow corner.
 set clock_max_slew 45.0
 set clock_max_skew 25.0
+# Longest wire between two cells of the tree (um). Left free, the builder drew trunk wires of up to 144 um
+# between buffers, with 55 to 65 ps stages at SS, and the latency rose to 400-420 ps.
+set clock_buffer_distance 100
 set macro_clock_pin clk
 # The SRAMs' clock buffers are fed from the tree net this many levels above the one the tree builder chose.
 set macro_clock_lift 1
+# A gated SRAM's clock gate is fed one level higher still, because the gate's own delay is about 30 ps at
+# FF and 65 ps at SS longer than that of the leaf buffer it replaced.
+set macro_gate_lift 2
 # The lanes' PHY input registers are trimmed to this spread (ps) of their mean clock arrivals, at the slow corner.
 set lane_trim_tolerance 2.0
+# A lane later than the earliest by more than this (ps) has its front gate fed one tree level higher first.
+set lane_lift_margin 12.0
 
 # repair behind the tree
 set setup_margin 10.0
