@@ -427,7 +427,7 @@ signoff-early: $(EARLY_LAYOUT)
 SIGNOFF_FLAGS ?=
 WHOLE_JOBS ?= 4
 SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail final-checks-fail scan-flush reset-x \
-  equiv-final eco-grid signoff-eco handoff-check
+  equiv-final equiv-gating equiv-gating-fail fill-trace fill-trace-fail eco-grid signoff-eco handoff-check
 
 # Each whole run ends with its worst paths: five setup paths at SS in func and five hold paths at FF each mode.
 signoff-base: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
@@ -524,7 +524,7 @@ final-checks-fail: $(FINAL_LAYOUT)
 .PHONY: check-targets check-targets-fail final-checks-fail
 
 # CI: every step runs even after one fails; a step that needs a failed one fails too
-CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench signoff-function signoff-routed
+CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench fill-trace signoff-function signoff-routed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -631,7 +631,19 @@ fill-trace-fail: $(BENCH_DIR)/passed tests/fill_trace.sv scripts/check_fill_trac
 # its lane's read_data[7], then flow/eco.tcl on the base database.
 ECO_BASE ?= $(FLOW_DIR)/$(lastword $(STAGES)).odb
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_NEIGHBOURS := 'g_lane[*].u_lane.u_stop.overflow$$_DFF_P_=g_lane[*].u_lane.u_stop.read_data[7]$$_DFFE_PP_'
+# Each lane's new register joins its chain behind a register of the free leaf that the router hangs it on,
+# whose follower is on that leaf too, so the scan hop sees no clock skew. The lanes' read registers are now
+# gated and late, and the hop between two of them missed hold by 8.7 ps. The names follow the base layout's
+# leaves, and the stage's final checks fail on a hold miss after a rebuild.
+eco_neighbour = 'g_lane[$(1)].u_lane.u_stop.overflow$$_DFF_P_=g_lane[$(1)].u_lane.$(2)'
+ECO_NEIGHBOURS := $(call eco_neighbour,0,u_stop.clear_counters$$_DFF_P_) \
+  $(call eco_neighbour,1,u_front.u_counters.eye_bits[44]$$_DFF_P_) \
+  $(call eco_neighbour,2,u_stop.response_out[11]$$_DFF_P_) \
+  $(call eco_neighbour,3,u_stop.select_kind[0]$$_DFF_P_) \
+  $(call eco_neighbour,4,u_stop.read_valid$$_DFF_P_) \
+  $(call eco_neighbour,5,u_stop.select_kind[2]$$_DFF_P_) \
+  $(call eco_neighbour,6,u_front.u_counters.eye_bits[29]$$_DFF_P_) \
+  $(call eco_neighbour,7,u_stop.response_out[20]$$_DFF_P_)
 
 $(ECO_DIR)/target.v: $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_BASE) scripts/eco_netlist.py
 	python3 scripts/eco_netlist.py $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_BASE:.odb=.v) $@ $(ECO_NEIGHBOURS)

@@ -191,3 +191,50 @@ their plusargs (``+test=NAME``).
        eco`` stops when the removed cells differ from the except list.
      - ``make clock-report``, ``make final-checks-fail``, ``make eco``;
        ``runs/closure.rst``, ``runs/release.rst``
+   * - R13
+     - With idle SRAMs gated, macro models that refill on their clock
+       missed the testbench's fill event: ``memory_start`` counted 0, 12
+       and 14 of 26 refills, forgot the memories and still ended
+       ``BENCH PASS`` with far fewer bins checked.
+     - hides a fault
+     - The models refill on the fill event itself, with no clock edge
+       needed, and the late change's bench patch follows them. A probe
+       bound into the unchanged testbench prints every fill.
+     - ``make fill-trace`` (base ``memory_start``, late change
+       ``memory_start`` and ``long_count``, 26 of 26 each time), ``make
+       fill-trace-fail``; ``runs/power_recovery.rst``
+   * - R14
+     - Each SRAM request is decoded from state, so a gate enable has
+       one leaf buffer less time than the chip enable it mirrors.
+     - risk
+     - Every gate enable is timed as a clock-gating check and its slack
+       is reported after the tree stage.
+     - Tree stage report of all 26 gates at SS and FF;
+       ``runs/power_recovery.rst``
+   * - R15
+     - An ICGx1 gives about 150 ps of slew at SS on a 25 fF macro clock
+       pin, against 60 ps at TT for every clock pin.
+     - blocks sign-off
+     - ``kazbek_clock_gate`` takes a drive parameter, and the SRAM
+       wrappers use drive 5.
+     - ``make clock-report`` (SRAM clock-pin slew at SS, TT and FF in
+       both modes, held to 60 ps at TT, with a faulty copy that must
+       fail); the whole sign-off's clock and slew checks;
+       ``runs/power_recovery.rst``
+   * - R16
+     - The tree stage hung each SRAM beside its nearest register leaf,
+       which a gated SRAM's net does not have, and the lift moved only
+       the SRAM leaf buffers.
+     - blocks sign-off
+     - The tree stage finds gated SRAMs by the clock gate on their net,
+       puts the gate where the leaf buffer went and lifts it, two levels
+       for its longer delay. Launch registers stay on their own leaves.
+     - ``make equiv-final``; SRAM-input hold buffers 141 against 207;
+       ``make clock-report``; ``runs/power_recovery.rst``
+   * - R17
+     - The power split put SRAM leakage under the clock pins, so the
+       floor left after gating was understated.
+     - minor
+     - The part is SRAM clock pins and leakage, 5.2 mW after gating.
+     - The whole sign-off's power figures of both revisions, split by
+       part (``scripts/power_split.py``); ``runs/power_recovery.rst``

@@ -98,3 +98,5 @@ report_tns -min
 report_checks -path_delay max -group_path_count 2 -format full_clock_expanded
 report_checks -path_delay min -scenes $hold_corner -group_path_count 2 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source $flow_dir/final_checks.tcl

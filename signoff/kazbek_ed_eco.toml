@@ -23,10 +23,10 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
   "g_lane*.u_lane.u_stop.overflow*",
-  "_127911_", "_127917_", "_127931_", "_127940_", "_127951_", "_127961_", "_127967_",
-  "remap13418",
+  "_105120_", "_107301_", "_107302_", "_107307_", "_107320_", "_113914_", "_113920_", "_117552_", "_117553_",
+  "_119055_", "_120919_", "hold16469"
 ]
-reason = "the sticky overflow registers are new sinks of existing leaves; the gates they replace and a repair buffer on a rewired net are removed. Signals stay on M2 to M7, so V7 to M9 carry the power grid alone and must stay as they were"
+reason = "the sticky overflow registers are new sinks of existing leaves; the gates they replace and the repair and hold buffers on rewired nets are removed. Signals stay on M2 to M7, so V7 to M9 carry the power grid alone and must stay as they were"
 
 [[mode]]
 name = "func"
