@@ -134,7 +134,9 @@ Clocks, resets and test pins
        and 8 ``clk_fabric`` cycles (10.84 ns at the nominal clocks) with
        both clocks running
    * - ``test_mode``, ``scan_en``
-     - Static, 0 in use and 1 while the scan chains shift
+     - Static, 0 in use and 1 while the scan chains shift. ``test_mode``
+       also holds every clock gate open, the SRAM gates included, so in
+       test every SRAM takes every clock edge
 
 The main reset alone drops ``s_axis_tready`` within 4 fabric cycles. The
 main logic enters reset about 20 cycles (at most 24) after the pin falls
@@ -161,15 +163,11 @@ without their driving cell, so that no arc includes the block's test
 driver on ``clk_main``. Port delays and loads do not enter the models. The
 block's derates do (5% on cells and wires, 10% on the SRAMs): without
 them, setup and hold at the PHY inputs came out 25 and 29 ps smaller at
-SS. Its clock uncertainty enters the minimum period only (623.9 ps for
+SS. Its clock uncertainty enters the minimum period only (643.5 ps for
 ``clk_main`` at SS, of which 20 ps is the uncertainty), so the top can apply its own
 uncertainty to the port checks. ``scan_en`` was left free while the views
 were written, so the scan inputs have their checks against their clock,
 and ``scan_en`` and ``test_mode`` have no arcs at all.
-
-The figures in this section and the next come from the views of the base
-at 464.4 x 92.88 um, written by ``make handoff`` (``runs/handoff.rst``,
-Both revisions).
 
 .. list-table:: Clock insertion and minimum period in the views (ps, sharp input edge)
    :header-rows: 1
@@ -179,19 +177,23 @@ Both revisions).
      - TT
      - FF
    * - ``clk_main`` insertion, base
-     - 263 to 329
-     - 207 to 255
-     - 175 to 214
+     - 223 to 357
+     - 169 to 282
+     - 139 to 241
    * - ``clk_main`` minimum period, base
-     - 622.7
-     - 452.6
-     - 375.0
+     - 643.5
+     - 462.7
+     - 384.9
    * - ``clk_main`` minimum period, late change
-     - 641.2
-     - 468.6
-     - 385.0
+     - 665.8
+     - 483.7
+     - 395.5
 
-The late change's insertion is the base's within 0.1 ps.
+The figures come from the views that ``make handoff`` wrote on commit
+``d9c7b2d``, after the power recovery (``runs/handoff.rst``, After the
+power recovery). The late change's insertion is the base's within 0.1 ps.
+The shortest insertion is that of the SRAM clock gates, which hang two
+tree levels above the register leaves.
 
 Every check and clock-to-output arc counts from the block's clock pin and
 includes this insertion. The views give the insertion as clock tree path

@@ -216,3 +216,45 @@ of commit ``4337b0f``, which added the check:
 The release run (``runs/release.rst``), on commit ``4337b0f`` from an empty build folder, printed the
 same three lines. The late change's views differ by at most 0.1 ps on these figures. The other 8 arcs are combinational.
 Setup and hold checks at the inputs were not compared by corner.
+
+After the power recovery
+------------------------
+
+The views of both revisions were written again on commit ``d9c7b2d`` (``make handoff``, then ``make
+handoff-check``, at 4 threads), after the SRAM clock gates and the register gating of
+``runs/power_recovery.rst``. Each revision's hand-off now also holds its scan chain description
+(``kazbek_ed_scan_chains.txt``), which the check reads back against a flush of the same layout.
+
+.. code-block:: text
+
+   base scan chains: 19 chains read back against the scan flush: 19 passed, 0 failed
+   eco scan chains: 19 chains read back against the scan flush: 19 passed, 0 failed
+   wrong length: 19 chains read back against the scan flush: 18 passed, 1 failed
+   wrong ports: 19 chains read back against the scan flush: 17 passed, 2 failed
+   base SS: 25 passed, 0 failed
+   base func: worst slack max 34.17
+   base func: worst slack min 18.04
+   eco func: worst slack max 16.07
+   base abutment: 17 passed, 0 failed
+   eco abutment: 17 passed, 0 failed
+
+.. list-table:: Figures of the views (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Base, release 1.0
+     - Base now
+     - Late change now
+   * - ``clk_main`` insertion at SS, sharp edge, shortest to longest
+     - 263 to 329
+     - 223 to 357
+     - 223 to 357
+   * - ``clk_main`` minimum period at SS, TT, FF
+     - 622.7, 452.6, 375.0
+     - 643.5, 462.7, 384.9
+     - 665.8, 483.7, 395.5
+
+The shortest insertion is that of the SRAM clock gates, fed two levels above the register leaves, and the
+longest that of the east lanes. The minimum periods grew with the tighter setup slack of the gated
+netlist and stay below 677.6 ps at SS. The netlist check now finds 183 drivers without parasitics, against
+148 before; which outputs the 35 new ones are was not looked into.

@@ -185,3 +185,26 @@ in which the fit asks for its first lane:
 The contours follow the mask that the fit read, and nothing else differs. Ties counted in the twelve
 bench runs numbered none. Mutant 31 therefore stays a survivor, and the arbiter's order
 is left unchecked.
+
+After the register gating
+-------------------------
+
+The recorded whole sign-off of the base after the power recovery (commit ``d9c7b2d``,
+``runs/power_recovery.rst``) caught 29 of the 30 mutants over all modules and 19 of the 20 in control
+logic, against 29 and 20 in release 1.0. Mutant 31 survives as before. The new survivor is in the
+control draw::
+
+    survivor 90 (control): rtl/kazbek_packet_parser.sv:540: u_reset_control.main_reset stuck at 0 in
+    'snapshot_take | main_reset', in the logic of u_packet_parser.u_snapshot_gate.enable
+
+The gate of the parser's timestamp snapshot opens on a ``SNAPSHOT`` command and on the main reset, so
+that the reset clears the snapshot. With the reset term stuck at 0, the snapshot keeps its value through
+a main reset. No bench run reads the snapshot after a main reset before the next ``SNAPSHOT`` command, so
+the runs cannot tell. The testbench is locked for the power recovery, so the survivor stays listed, and
+the RTL keeps the reset term. A bench check that reads the snapshot right after a main reset, before any
+``SNAPSHOT`` command, would catch it.
+
+Coverage fell from 98.3% to 97.9% of lines and from 96.8% to 94.7% of branches. The gated register groups
+that keep their enable inside their ``always_ff`` (the lane read register, the fit engine's progress,
+gather, terms and holding groups, the read engine and parser sequences and the divider) have a hold
+branch that the gate never lets run.
