@@ -120,3 +120,12 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0
      - 0
      - 30,846 base
+   * - `Power recovery: SRAM clock gates, register gating <power_recovery.rst>`_
+     - recorded whole sign-off of both revisions: PASS, 123.1 and 123.2 mW; own clock skew and FF lane
+       targets missed
+     - +39.9 base, +19.5 change (sign-off)
+     - 0
+     - +9.6 at FF, both
+     - 0 (global route)
+     - 0
+     - 30,288 base

@@ -1,32 +1,32 @@
 name,figure,value
 kazbek_ed,bench_bin_update_cycles,8
 kazbek_ed,bench_compared_pct,100
-kazbek_ed,cell_area_um2,16009.1
+kazbek_ed,cell_area_um2,15450.9
 kazbek_ed,core_area_um2,43133.5
 kazbek_ed,die_area_um2,43133.5
 kazbek_ed,excepted_endpoints,624
 kazbek_ed,exceptions,8
-kazbek_ed,hold_slack_ns,0.009578
+kazbek_ed,hold_slack_ns,0.009563
 kazbek_ed,max_delays_ns,0.6776
 kazbek_ed,period_ns,0.6776
-kazbek_ed,power_mw,233.203
-kazbek_ed,setup_slack_ns,0.062438
-kazbek_ed,synth_cells,80820
-kazbek_ed,timed_endpoints,93754
-kazbek_ed,wire_length_um,577122
+kazbek_ed,power_mw,123.139
+kazbek_ed,setup_slack_ns,0.039935
+kazbek_ed,synth_cells,80380
+kazbek_ed,timed_endpoints,93884
+kazbek_ed,wire_length_um,568849
 kazbek_ed_eco,bench_bin_update_cycles,8
 kazbek_ed_eco,bench_compared_pct,100
-kazbek_ed_eco,cell_area_um2,16016.8
+kazbek_ed_eco,cell_area_um2,15459.3
 kazbek_ed_eco,core_area_um2,43133.5
 kazbek_ed_eco,die_area_um2,43133.5
-kazbek_ed_eco,eco_cells,71
+kazbek_ed_eco,eco_cells,79
 kazbek_ed_eco,excepted_endpoints,624
 kazbek_ed_eco,exceptions,8
-kazbek_ed_eco,hold_slack_ns,0.009578
+kazbek_ed_eco,hold_slack_ns,0.009563
 kazbek_ed_eco,max_delays_ns,0.6776
 kazbek_ed_eco,period_ns,0.6776
-kazbek_ed_eco,power_mw,233.224
-kazbek_ed_eco,setup_slack_ns,0.042429
-kazbek_ed_eco,synth_cells,80688
-kazbek_ed_eco,timed_endpoints,93786
-kazbek_ed_eco,wire_length_um,578381
+kazbek_ed_eco,power_mw,123.159
+kazbek_ed_eco,setup_slack_ns,0.019484
+kazbek_ed_eco,synth_cells,80134
+kazbek_ed_eco,timed_endpoints,93916
+kazbek_ed_eco,wire_length_um,570115
