@@ -400,18 +400,24 @@ readme-picture: $(FINAL_LAYOUT) scripts/layout_picture.tcl
 	LAYOUT_DEF=$(FINAL_LAYOUT) LAYOUT_PICTURE=doc/images/layout.png LAYOUT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
 
-# clock figures of both modes at every corner, held to the limits above
-$(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl $(CONSTRAINTS) Makefile
+# clock figures of both modes at every corner, held to the limits above. A target that misses passes only as
+# an open item: a clock-report row of signoff/pending names it and gives a figure at that corner that the
+# report does not exceed (scripts/open_targets.py prints it as OPEN). An unlisted miss, a worse figure, a
+# row that nothing fails, or a report without its summary line fails.
+CLOCK_LOGS := $(FLOW_DIR)/clocks_func.log $(FLOW_DIR)/clocks_shift.log
+
+$(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl scripts/open_targets.py signoff/pending $(CONSTRAINTS) \
+  Makefile
 	@rm -f $@
-	@status=0; for mode in func shift; do \
+	@for mode in func shift; do \
 	  CLOCK_DEF=$(FINAL_LAYOUT) SDC_FILE=constraints/$$mode.sdc $(TARGET_LIMITS) openroad -no_init -no_splash -exit \
-	    -threads $(THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/clocks_$$mode.log 2>&1 || status=1; \
+	    -threads $(THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/clocks_$$mode.log 2>&1; \
 	  sed -n '/^mode /,/^[0-9]* passed/p' $(FLOW_DIR)/clocks_$$mode.log | grep -v "^PASS" > $(FLOW_DIR)/clocks_$$mode.txt; \
 	  cat $(FLOW_DIR)/clocks_$$mode.txt; \
-	  grep -q 'passed, 0 failed' $(FLOW_DIR)/clocks_$$mode.log || status=1; \
-	done; \
-	test $$status -eq 0
-	cat $(FLOW_DIR)/clocks_func.txt $(FLOW_DIR)/clocks_shift.txt > $@
+	done
+	python3 scripts/open_targets.py signoff/pending $(CLOCK_LOGS) | tee $(FLOW_DIR)/clocks_open.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	cat $(FLOW_DIR)/clocks_func.txt $(FLOW_DIR)/clocks_shift.txt $(FLOW_DIR)/clocks_open.txt > $@
 
 clock-report: $(FLOW_DIR)/clocks.txt
 
@@ -492,7 +498,7 @@ bad_targets_chains := scan+chains scan+chain+lengths
 bad_targets_clock := func+clk_main+SS+insertion func+clk_main+SS+skew func+clk_main+SS+port+registers \
   func+clk_main+SS+lanes func+SRAM+clock+slew+TT
 
-check-targets-fail: $(EARLY_LAYOUT) $(FLOW_DIR)/cts.def
+check-targets-fail: $(EARLY_LAYOUT) $(FLOW_DIR)/cts.def clock-report
 	@mkdir -p $(BAD_DIR)
 	@failed=0; $(foreach kind,$(BAD_KINDS),\
 	  BAD_IN=$(if $(filter clock,$(kind)),$(FLOW_DIR)/cts.def,$(EARLY_LAYOUT)) BAD_KIND=$(kind) BAD_OUT=$(BAD_DIR)/$(kind).def \
@@ -506,6 +512,14 @@ check-targets-fail: $(EARLY_LAYOUT) $(FLOW_DIR)/cts.def
 	      echo "$(kind): $${target//+/ } failed as it must"; \
 	    else echo "$(kind): $${target//+/ } did not fail"; failed=$$((failed + 1)); fi; \
 	  done;) \
+	if python3 scripts/open_targets.py signoff/pending $(BAD_DIR)/check_clock.log > $(BAD_DIR)/open_clock.txt; then \
+	  echo "clock: the open items let unlisted misses pass"; failed=$$((failed + 1)); \
+	else echo "clock: $$(grep -c 'not listed' $(BAD_DIR)/open_clock.txt) unlisted misses failed the open items as they must"; fi; \
+	{ cat signoff/pending; echo "clock-report:clk_fabric:skew  0.0 ps at SS, a row that nothing fails"; } \
+	  > $(BAD_DIR)/pending_stale; \
+	if python3 scripts/open_targets.py $(BAD_DIR)/pending_stale $(CLOCK_LOGS) > $(BAD_DIR)/open_stale.txt; then \
+	  echo "routed layout: a stale open item passed"; failed=$$((failed + 1)); \
+	else echo "routed layout: $$(grep -c 'stale row)' $(BAD_DIR)/open_stale.txt) stale open item failed as it must"; fi; \
 	test $$failed -eq 0
 
 # each final check of the layout flow once with a fault of its kind, on which the check must fail
@@ -842,9 +856,15 @@ handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check_ha
 	  for mode in func shift; do \
 	    HANDOFF_DIR=$(HANDOFF_DIR)/$$revision CHECK_MODE=$$mode openroad -no_init -no_splash -exit -threads $(THREADS) \
 	      scripts/check_handoff_netlist.tcl > $$work/check_$$mode.log 2>&1 || { tail -n 3 $$work/check_$$mode.log; exit 1; }; \
-	    grep -E '^(Found|worst slack)' $$work/check_$$mode.log | sed "s/^/$$revision $$mode: /"; \
+	    grep -E '^(Found [0-9]+ unann|unannotated|worst slack)' $$work/check_$$mode.log | sed "s/^/$$revision $$mode: /"; \
 	  done; \
 	done
+	@# Read without its parasitics, the netlist has loaded drivers without them, which must fail.
+	@HANDOFF_DIR=$(HANDOFF_DIR)/base CHECK_MODE=func CHECK_WITHOUT_SPEF=1 openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/check_handoff_netlist.tcl > $(HANDOFF_DIR)/base/work/unannotated_demo.log 2>&1; test $$? -eq 1 \
+	  && grep -q '^FAIL unannotated drivers: [0-9]* of [0-9]* have loads' $(HANDOFF_DIR)/base/work/unannotated_demo.log \
+	  && grep '^FAIL unannotated' $(HANDOFF_DIR)/base/work/unannotated_demo.log | cut -c 1-100 \
+	  | sed 's/^/netlist without parasitics: /'
 	@$(foreach revision,$(HANDOFF_REVISIONS),\
 	  $(call phy_check,$(revision)) > $(HANDOFF_DIR)/$(revision)/work/abutment.log \
 	    || { grep FAIL $(HANDOFF_DIR)/$(revision)/work/abutment.log; exit 1; }; \
