@@ -367,7 +367,45 @@ $(RESET_DIR)/passed: $(STAMPS)/reset_x.sha
 
 reset-x: $(RESET_DIR)/passed
 
-.PHONY: scan-flush reset-x
+# timestamp and lane snapshots read after a main reset alone, on the RTL and on a copy whose snapshot clock
+# gate lacks its reset term, which must fail
+SNAPSHOT_DIR := $(BUILD)/snapshot_reset
+SNAPSHOT_PARSER := rtl/kazbek_packet_parser.sv
+SNAPSHOT_MUTANT := $(SNAPSHOT_DIR)/mutant/kazbek_packet_parser.sv
+
+$(STAMPS)/snapshot_reset.sha: FORCE
+	$(call stamp,$(RTL_FILES) tests/snapshot_reset_tb.sv $(DESIGN) tools/tools.mk,SEED=$(SEED))
+
+$(SNAPSHOT_DIR)/mutant:
+	@mkdir -p $@
+
+$(SNAPSHOT_DIR)/passed: $(STAMPS)/snapshot_reset.sha | $(SNAPSHOT_DIR)/mutant
+	@rm -f $@
+	$(file >$(SNAPSHOT_DIR)/cells.sv,$(foreach drive,1 2 3 4 5,$(call CLOCK_GATE_MODEL,$(drive))))
+	@sed '/u_snapshot_gate/,/gated_clk/s/(snapshot_take | main_reset)/(snapshot_take)/' $(SNAPSHOT_PARSER) > $(SNAPSHOT_MUTANT)
+	@if cmp -s $(SNAPSHOT_PARSER) $(SNAPSHOT_MUTANT); then echo "snapshot-reset: reset term of u_snapshot_gate not found"; \
+	  exit 1; fi
+	@printf '%s\n' --timescale 1ns/1ps $(SNAPSHOT_DIR)/cells.sv $(RTL_FILES) tests/snapshot_reset_tb.sv > $(SNAPSHOT_DIR)/rtl.f
+	@printf '%s\n' --timescale 1ns/1ps $(SNAPSHOT_DIR)/cells.sv $(patsubst $(SNAPSHOT_PARSER),$(SNAPSHOT_MUTANT),$(RTL_FILES)) \
+	  tests/snapshot_reset_tb.sv > $(SNAPSHOT_DIR)/mutant.f
+	@failed=0; \
+	log=$(SNAPSHOT_DIR)/rtl.log; \
+	if $(call run_simulation,$(SNAPSHOT_DIR)/rtl.f,snapshot_reset_tb,$(SEED),+period_ns=$(BENCH_PERIOD),$$log) \
+	  && tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "snapshot-reset rtl: passed"; \
+	else echo "snapshot-reset rtl: failed, see $$log"; grep -E 'BENCH FAIL|ERROR|error:' $$log | head -n 5; failed=1; fi; \
+	grep -E '^(timestamp|lane 0|run ended)' $$log | sed 's/^/  /'; \
+	log=$(SNAPSHOT_DIR)/mutant.log; \
+	$(call run_simulation,$(SNAPSHOT_DIR)/mutant.f,snapshot_reset_tb,$(SEED),+period_ns=$(BENCH_PERIOD),$$log); \
+	if grep -q '^BENCH FAIL' $$log && ! tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	  echo "snapshot-reset without the reset term: failed as it must"; \
+	  grep '^BENCH FAIL' $$log | head -n 1 | sed 's/^/  /'; \
+	else echo "snapshot-reset without the reset term: no BENCH FAIL line, see $$log"; failed=1; fi; \
+	test $$failed -eq 0
+	@touch $@
+
+snapshot-reset: $(SNAPSHOT_DIR)/passed
+
+.PHONY: scan-flush reset-x snapshot-reset
 
 # reference model, compiled on its own through the simulator with the package that it imports
 $(STAMPS)/model.sha: FORCE
