@@ -116,6 +116,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 hold_constraints
 estimate_parasitics -placement
+source $flow_dir/clock_balance.tcl
 source $flow_dir/lane_clock_trim.tcl
 report_clock_skew -scenes $lib_corner
 report_clock_skew -scenes $hold_corner

@@ -101,10 +101,25 @@ set macro_clock_lift 1
 # A gated SRAM's clock gate is fed one level higher still, because the gate's own delay is about 30 ps at
 # FF and 65 ps at SS longer than that of the leaf buffer it replaced.
 set macro_gate_lift 2
+# A branch point of at least this many tree cells spread over this span (um) is split in two by x.
+set clock_split_fanout 10
+set clock_split_span 100
+# Subtrees of at least this many registers, down to this depth, that arrive a step (ps) or more ahead of the
+# latest subtree at the aim depth (the leaf buffers' depth) get up to this many more buffers, each ending at
+# most the tolerance (ps) past the aim.
+set clock_balance_registers 50
+set clock_balance_depth 7
+set clock_balance_aim_depth 5
+set clock_balance_step 8.0
+set clock_balance_tolerance 3.0
+set clock_balance_stages 3
+set clock_balance_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # The lanes' PHY input registers are trimmed to this spread (ps) of their mean clock arrivals, at the slow corner.
 set lane_trim_tolerance 2.0
 # A lane later than the earliest by more than this (ps) has its front gate fed one tree level higher first.
-set lane_lift_margin 12.0
+# After the balance the lanes lie within 15 ps, and a lift makes a lane 35 to 55 ps earlier, which the trim
+# then cannot take back, so only a lane a whole stage behind is lifted.
+set lane_lift_margin 20.0
 
 # repair behind the tree
 set setup_margin 10.0
