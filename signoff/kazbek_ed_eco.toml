@@ -16,7 +16,7 @@ def = "$eco/layout/eco.def"
 gds = "$eco/layout/eco.gds"
 
 # The new registers join clock leaves of the base. The cells listed by name are the ones that the netlist
-# change took out of the frozen base (build/eco/layout/eco.log lists them): seven gates and four hold buffers.
+# change took out of the frozen base (build/eco/layout/eco.log lists them): eleven gates.
 [frozen]
 start = "$base/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -24,7 +24,7 @@ layers = ["V7", "M8", "V8", "M9"]
 except = [
   "g_lane*.u_lane.u_stop.overflow*",
   "_105120_", "_107301_", "_107302_", "_107307_", "_107320_", "_113914_", "_113920_", "_117552_", "_117553_",
-  "_119055_", "_120919_", "hold16469"
+  "_119055_", "_120919_"
 ]
 reason = "the sticky overflow registers are new sinks of existing leaves; the gates they replace and the repair and hold buffers on rewired nets are removed. Signals stay on M2 to M7, so V7 to M9 carry the power grid alone and must stay as they were"
 
