@@ -471,7 +471,7 @@ signoff-early: $(EARLY_LAYOUT)
 SIGNOFF_FLAGS ?=
 WHOLE_JOBS ?= 4
 SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail final-checks-fail scan-flush reset-x \
-  equiv-final equiv-gating equiv-gating-fail fill-trace fill-trace-fail eco-grid signoff-eco handoff-check
+  snapshot-reset equiv-final equiv-gating equiv-gating-fail fill-trace fill-trace-fail eco-grid signoff-eco handoff-check
 
 # Each whole run ends with its worst paths: five setup paths at SS in func and five hold paths at FF each mode.
 signoff-base: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
@@ -576,7 +576,8 @@ final-checks-fail: $(FINAL_LAYOUT)
 .PHONY: check-targets check-targets-fail final-checks-fail
 
 # CI: every step runs even after one fails; a step that needs a failed one fails too
-CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench fill-trace signoff-function signoff-routed
+CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench fill-trace snapshot-reset signoff-function \
+  signoff-routed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
