@@ -5,7 +5,7 @@ Each clock report log (scripts/clock_report.tcl, one a mode) ends with 'N passed
 PASS or FAIL line a target. A failed clock target of the form 'MODE CLOCK CORNER TARGET' is open when a
 row of the pending list names it as clock-report:CLOCK:TARGET[:CORNER[:MODE]] (a row that stops early
 covers the rest), and when its figure is no worse than the row's figure at that corner, which the row's
-reason gives as 'F ps at CORNER'; it is printed as OPEN with the row. Every other failure fails here
+reason gives first as 'F ps at CORNER'; it is printed as OPEN with the row. Every other failure fails here
 (unlisted, or worse than listed), as does a
 clock-report row that no failure of the logs matches (a stale row), a log without its summary line, or a
 summary that disagrees with the lines counted.
@@ -89,7 +89,9 @@ def main(argv):
                       if item and (PREFIX,) + item[:len(fields) - 1] == fields]
             if listed:
                 fields, reason = listed[0]
-                figures = {corner: float(value) for value, corner in LISTED_FIGURE.findall(reason)}
+                figures = {}
+                for value, corner in LISTED_FIGURE.findall(reason):
+                    figures.setdefault(corner, float(value))
                 measured = MEASURED_FIGURE.search(detail)
                 if item[2] not in figures or measured is None:
                     failed += 1
