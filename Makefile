@@ -444,18 +444,22 @@ readme-picture: $(FINAL_LAYOUT) scripts/layout_picture.tcl
 # row that nothing fails, or a report without its summary line fails.
 CLOCK_LOGS := $(FLOW_DIR)/clocks_func.log $(FLOW_DIR)/clocks_shift.log
 
-$(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl scripts/open_targets.py signoff/pending $(CONSTRAINTS) \
-  Makefile
+$(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl scripts/open_targets.py scripts/clock_leaves.py \
+  signoff/pending $(CONSTRAINTS) Makefile
 	@rm -f $@
 	@for mode in func shift; do \
-	  CLOCK_DEF=$(FINAL_LAYOUT) SDC_FILE=constraints/$$mode.sdc $(TARGET_LIMITS) openroad -no_init -no_splash -exit \
+	  CLOCK_DEF=$(FINAL_LAYOUT) SDC_FILE=constraints/$$mode.sdc CLOCK_ARRIVALS=$(FLOW_DIR)/clock_arrivals_$$mode.txt \
+	    $(TARGET_LIMITS) openroad -no_init -no_splash -exit \
 	    -threads $(THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/clocks_$$mode.log 2>&1; \
 	  sed -n '/^mode /,/^[0-9]* passed/p' $(FLOW_DIR)/clocks_$$mode.log | grep -v "^PASS" > $(FLOW_DIR)/clocks_$$mode.txt; \
 	  cat $(FLOW_DIR)/clocks_$$mode.txt; \
 	done
+	python3 scripts/clock_leaves.py $(FLOW_DIR)/clock_arrivals_func.txt clk_main SS > $(FLOW_DIR)/clock_leaves.txt
+	cat $(FLOW_DIR)/clock_leaves.txt
 	python3 scripts/open_targets.py signoff/pending $(CLOCK_LOGS) | tee $(FLOW_DIR)/clocks_open.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
-	cat $(FLOW_DIR)/clocks_func.txt $(FLOW_DIR)/clocks_shift.txt $(FLOW_DIR)/clocks_open.txt > $@
+	cat $(FLOW_DIR)/clocks_func.txt $(FLOW_DIR)/clocks_shift.txt $(FLOW_DIR)/clock_leaves.txt \
+	  $(FLOW_DIR)/clocks_open.txt > $@
 
 clock-report: $(FLOW_DIR)/clocks.txt
 

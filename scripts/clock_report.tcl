@@ -202,6 +202,22 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# every register's arrivals, with the tree cell that drives its clock pin and its place, for scripts/clock_leaves.py
+proc write_arrivals {path clock found} {
+  set file [open $path [expr {$clock eq "clk_main" ? "w" : "a"}]]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  dict for {pin times} $found {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set leaf [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
+    lassign [$inst getLocation] x y
+    puts $file [format "%s %s %s %.3f %.3f %s" $clock [$inst getName] $leaf [expr {$x / $dbu}] [expr {$y / $dbu}] \
+                  [join [lmap corner {SS TT FF} {
+                    expr {[dict exists $times $corner] ? [format "%.2f" [dict get $times $corner]] : "nan"}}]]]
+  }
+  close $file
+}
+
 # measure
 sta::worst_slack -max
 set farthest_registers {}
@@ -217,6 +233,9 @@ foreach clock {clk_main clk_fabric} {
   set found {}
   foreach pin $pins {
     dict set found $pin [arrivals $pin $clock]
+  }
+  if {[info exists ::env(CLOCK_ARRIVALS)]} {
+    write_arrivals $::env(CLOCK_ARRIVALS) $clock $found
   }
   foreach corner $corners {
     set times {}
