@@ -295,11 +295,25 @@ of the registers that drive their inputs, whose 50 ps of macro hold would
 otherwise take hold buffers. The launch registers stay on their own
 leaves. ``clk_fabric`` has its own tree in the middle column.
 
+The builder balances the tree by its own estimate only. In the gated
+netlist one of its branch points drives 11 tree cells spread over 157 um,
+so the east end of the die came out 30 to 45 ps late, and the small middle
+branch about 20 ps early. The clock tree stage therefore balances
+``clk_main`` after the SRAM gates are hung (``flow/clock_balance.tcl``).
+A branch point with 10 or more tree cells over more than 100 um is split
+in two by x, each half driven from the centre of its loads. Then, from
+the root down to depth 7, every subtree of 50 or more registers that is
+8 ps or more ahead of the latest subtree at the leaf buffers' depth is
+fed through one more buffer (BUFx2, x4 or x8), the one that brings its
+mean arrival closest to that aim without passing it by more than 3 ps.
+In the base layout this split one branch point and added three buffers.
+
 A lane's PHY input registers all sit behind its front clock gate, and the
 builder leaves the eight gated branches up to 30 ps apart. The clock tree
-stage therefore trims them (``flow/lane_clock_trim.tcl``). A lane more
-than 12 ps behind the earliest has its gate fed from the tree net one
-level up, which makes it about one stage earlier. Then the buffers right
+stage therefore trims them after the balance (``flow/lane_clock_trim.tcl``).
+A lane more than 20 ps behind the earliest, a whole tree stage, has its
+gate fed from the tree net one level up, which makes it 35 to 55 ps
+earlier. Then the buffers right
 behind an early lane's gate are stepped down in size, all together and
 then one at a time, until its mean arrival at the slow corner is within
 2 ps of the latest lane, as long as the clock slew aim of 45 ps holds.

@@ -257,4 +257,14 @@ handoff-check``, at 4 threads), after the SRAM clock gates and the register gati
 The shortest insertion is that of the SRAM clock gates, fed two levels above the register leaves, and the
 longest that of the east lanes. The minimum periods grew with the tighter setup slack of the gated
 netlist and stay below 677.6 ps at SS. The netlist check now finds 183 drivers without parasitics, against
-148 before; which outputs the 35 new ones are was not looked into.
+148 before.
+
+The netlist check now also looks at each of them: a driver without parasitics passes only when its net
+has no input pin and no output port. All 183 pass in both revisions and modes: 167 outputs of full
+adders (130 on nets with no load, 37 unconnected) and the 16 unused read bits of the Q-table SRAM.
+Read without its SPEF, the same netlist has 97,996 such drivers with loads, and the check fails on it, as
+``make handoff-check`` shows each time::
+
+    base func: Found 183 unannotated drivers.
+    base func: unannotated drivers: 183, none with a load
+    netlist without parasitics: FAIL unannotated drivers: 97996 of 98179 have loads, first {clk_fabric (1 loads)} ...

@@ -201,8 +201,23 @@ The gate of the parser's timestamp snapshot opens on a ``SNAPSHOT`` command and 
 that the reset clears the snapshot. With the reset term stuck at 0, the snapshot keeps its value through
 a main reset. No bench run reads the snapshot after a main reset before the next ``SNAPSHOT`` command, so
 the runs cannot tell. The testbench is locked for the power recovery, so the survivor stays listed, and
-the RTL keeps the reset term. A bench check that reads the snapshot right after a main reset, before any
-``SNAPSHOT`` command, would catch it.
+the RTL keeps the reset term.
+
+A bench of its own now reads the snapshots right after a main reset (``tests/snapshot_reset_tb.sv``,
+``make snapshot-reset``, in ``make signoff`` and in CI). It enables lane 0 on a PRBS7 pattern, takes a
+``SNAPSHOT``, holds ``rst_main_n`` low alone for 24 cycles, and then, before any new ``SNAPSHOT``, reads
+the timestamp and lane 0's four snapshot words, which must all be 0. On the RTL it passes; on a copy of
+the parser without the gate's ``main_reset`` term, made by the target, it fails::
+
+    snapshot-reset rtl: passed
+      timestamp before the reset: 1491, window 1475 to 1527
+      timestamp after the reset, before a snapshot: 0
+    snapshot-reset without the reset term: failed as it must
+      BENCH FAIL timestamp snapshot reads 1491 after the main reset, not 0
+
+The sign-off's mutant check still counts mutant 90 as a survivor, because it runs the locked bench alone.
+The new bench checks one lane, one reset length and one seed, on the RTL only, and its lane snapshot check
+has not been seen to fail on a fault.
 
 Coverage fell from 98.3% to 97.9% of lines and from 96.8% to 94.7% of branches. The gated register groups
 that keep their enable inside their ``always_ff`` (the lane read register, the fit engine's progress,

@@ -1,0 +1,139 @@
+Clock balance after release 1.1
+===============================
+
+Release 1.1 left the ``clk_main`` skew at 56.2 ps at SS, 51.8 at TT and 51.5 at FF, against the plan's
+30 ps, and the lanes' PHY registers 11.9 ps apart at FF, against 10 (``runs/power_recovery.rst``, Clock
+tree). This run finds where the skew comes from, balances the tree after it is built
+(``flow/clock_balance.tcl``), and lays both revisions out again at the same outline and pins. The
+RTL, the constraints and every margin are unchanged.
+
+Cause
+-----
+
+``make clock-report`` now also writes every register's arrival with the tree cell that drives it, and
+``scripts/clock_leaves.py`` groups them by that leaf and by bands of 40 um from the west edge. On the
+routed base of release 1.1 (func, SS):
+
+.. code-block:: text
+
+   clk_main at SS: 21245 registers on 1067 tree cells, 998 of them with 8 or more; arrivals 320.8 to 376.9 ps (skew 56.2)
+   leaf means, percentiles 0 1 5 50 95 99 100: 321.5 322.6 328.2 340.8 370.1 375.5 376.7
+   spread inside a leaf, percentiles 50 90 99 100: 0.7 1.5 2.9 4.8
+   mean arrival in bands of 40 um from the west edge: 340.7 338.6 337.9 339.6 343.1 333.2 335.1 339.2 350.0 351.9 358.6 363.0
+
+The registers of one leaf lie within 5 ps, so the skew is all between leaves. The east third of the die
+is 10 to 23 ps later than the west, and the middle column 5 ps earlier. In the tree the builder's branch
+point ``clkbuf_4_2__f_clk_main`` drives 11 tree cells over 157 um, so the leaves at its far end are fed
+over long wires. The middle branch ``clkbuf_3_1_0_clk_main`` (3,369 registers) is driven by a BUFx4 with
+three loads, and by the tree stage's estimate its registers arrive at 377.2 ps on average, against 392.1
+ps for the west branch's 9,422.
+
+Change
+------
+
+The tree stage now balances ``clk_main`` after the SRAM gates are hung and before the lane trim:
+
+* A branch point with 10 or more tree cells spread over more than 100 um is split in two by x, each half
+  driven from the centre of its loads. In the base this split ``clkbuf_4_2__f_clk_main`` (6 of its 11
+  tree cells went to the new ``clkbuf_4_2__f_clk_main_east``).
+* From the root down to depth 7, every buffer subtree of 50 or more registers that is 8 ps or more ahead
+  of the latest subtree at the leaf buffers' depth (the aim, 416.1 ps by the placement estimate) is fed
+  through one more buffer, BUFx2, x4 or x8, whichever brings its mean arrival closest to the aim without
+  passing it by more than 3 ps. Three buffers were added (``build/flow/cts.log``)::
+
+     clkbuf_3_0_0_clk_main at depth 3, 9422 registers: 392.1 -> 417.1 ps through BUFx8_ASAP7_75t_L
+     clkbuf_3_1_0_clk_main at depth 3, 3369 registers: 377.2 -> 404.9 ps through BUFx4_ASAP7_75t_L
+     clkbuf_leaf_69_clk_main at depth 6, 64 registers: 399.4 -> 417.4 ps through BUFx2_ASAP7_75t_L
+
+* The lane trim lifts a front gate only for a lane more than 20 ps behind the earliest (12 ps before).
+  After the balance the lanes lie within 15 ps, and a lift makes a lane 35 to 55 ps earlier, which the
+  buffer steps cannot take back. No lane is lifted now, and the steps bring them within 4.7 ps by the
+  estimate (410.5 to 415.2 ps, ``build/flow/cts.log``).
+
+Result
+------
+
+``make clock-report`` on the routed base, both modes equal:
+
+.. list-table:: ``clk_main`` (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Balanced
+     - Target
+   * - Skew at SS, TT, FF
+     - 56.2, 51.8, 51.5
+     - 38.3, 30.0, 26.0
+     - 30
+   * - Insertion at SS
+     - 377.0
+     - 375.7
+     - 400
+   * - Lanes' mean PHY arrivals at SS, TT, FF
+     - 7.2, 7.1, 11.9
+     - 7.2, 5.3, 5.3
+     - 10
+   * - Port registers from the mean at SS, TT, FF
+     - 27.1, 27.7, 27.4
+     - 17.5, 14.7, 13.4
+     - 30
+   * - SRAM clock-pin slew at TT
+     - 37.6
+     - 37.6
+     - 60
+
+.. code-block:: text
+
+   clk_main at SS: 21245 registers on 1067 tree cells, 998 of them with 8 or more; arrivals 337.4 to 375.7 ps (skew 38.3)
+   leaf means, percentiles 0 1 5 50 95 99 100: 338.0 340.1 342.9 358.0 367.7 373.7 375.0
+   spread inside a leaf, percentiles 50 90 99 100: 0.7 1.4 2.7 3.7
+   mean arrival in bands of 40 um from the west edge: 362.2 360.4 359.2 360.4 364.8 359.1 357.2 352.7 353.2 348.8 351.4 347.8
+
+The lanes' target is now met at every corner, and the skew target at TT and FF. At SS the skew is 38.3
+ps. The west branch took the one buffer that brought it to the aim, while the east half, less than one
+buffer ahead, kept its lead, so the bands now fall from 362 ps in the west to 348 ps in the east. A
+buffer costs 15 to 28 ps at SS, which is the granularity of the balance. ``clk_fabric`` is unchanged
+(at most 10.7 ps).
+
+The layout flow's final checks pass with setup +19.9 ps at SS and hold +11.0 ps at SS and +9.0 ps at FF
+on the extracted wires (release 1.1: +34.1, +18.0 and +9.9). The late change was made again on the new
+base: 78 cells added, 11 gates removed, none moved or resized, and its final checks pass (setup +19.9 ps,
+hold +9.0 ps at FF). The ``[frozen] except`` list lost the hold buffer that release 1.1's change removed.
+
+Trials not kept
+---------------
+
+The tree stage and the router were run on copies of the flow outside the repository, from the same
+placed database, and read with ``make clock-report``'s script (func). None is in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Skew at SS, TT, FF
+     - Lanes at SS, TT, FF
+   * - Balance with every subtree's latest inner subtree held to the aim, buffers and clock gates of 8 or more
+       registers down to depth 10
+     - 41.9, 30.3, 24.8
+     - 12.1, 8.8, 8.9
+   * - The same without the lanes' front gates, which the lane trim evens
+     - 38.2, 28.3, 23.5
+     - 12.3, 10.2, 10.3
+
+Both balanced the subtrees more finely, but the lanes came into the trim up to 14 ps apart, and up to
+three of them could not be slowed: a buffer ahead of a front gate adds 31 to 40 ps at SS, and the buffers
+behind the gates were already the smallest of the ladder. Adding BUFx3 and BUFx2 to the ladder made those
+lanes earlier, not later. A first version of the balance, in which every depth aimed at its own latest
+subtree, fed nearly every subtree through a buffer while the aim rose from 407 to 450 ps over the depths,
+and was not routed.
+
+Not covered
+-----------
+
+* The skew at SS (38.3 ps) still misses 30 ps and stays in ``signoff/pending``. A finer balance would need
+  delays smaller than a buffer, or the leaves' own sizes stepped as the lane trim does.
+* The balance judges by the placement estimate, which differs from the routed arrivals by region.
+* The lane trim keeps a step down the ladder that does not pass the latest lane, even when the step makes
+  the lane earlier; the trial with BUFx3 and BUFx2 on the ladder showed it. With the ladder of the flow no
+  such step was taken in the base (no lane ended earlier than it started).
