@@ -129,3 +129,20 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0 (global route)
      - 0
      - 30,288 base
+   * - `Release 1.1, make signoff from a clean checkout <release_1_1.rst>`_
+     - whole sign-off of both revisions with the release bars: PASS, 123.1 and 123.2 mW; own checks pass,
+       the clock skew and the lanes at FF open as listed
+     - +39.9 base, +19.5 change (sign-off)
+     - 0
+     - +9.6 at FF, both
+     - 0 (global route)
+     - 0
+     - 30,288 base
+   * - `Clock balance after release 1.1 <clock_balance.rst>`_
+     - routed base and late change; clock report, slack and electrical checks of the sign-off on the base
+     - +27.0 base (sign-off slack check)
+     - 0
+     - +10.3 at FF
+     - 0 (global route)
+     - 0
+     - \-
