@@ -469,12 +469,13 @@ Not covered
 -----------
 
 * The ``clk_main`` skew target of 30 ps is missed at every corner (51.5 to 56.2 ps), and the lanes'
-  spread at FF (11.9 ps against 10). Both stand in ``signoff/pending``.
+  spread at FF (11.9 ps against 10). Both stood in ``signoff/pending`` for release 1.1; the clock balance
+  that followed is in ``runs/clock_balance.rst``.
 * Mutant 90 survives, and coverage fell to 97.9% of lines and 94.7% of branches
   (``runs/mutants.rst``, After the register gating).
 * The accumulators' per-dwell registers are not gated.
 * The gating table's active shares are measured on enables or register changes in the RTL workload run,
   not on the netlist's toggles; the fit engine's 47.3% is an upper bound (any part of it busy).
 * The power figures rest on the macros' typical views and the SRAM figures of the specification.
-* Release 1.1 is not declared: ``make signoff`` from a clean checkout with ``--release`` has not been
-  run on this commit.
+* Release 1.1 was declared later, on commit ``76a766f``, whose layout flow is the one recorded here
+  (``runs/release_1_1.rst``).
