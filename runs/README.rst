@@ -139,10 +139,11 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0
      - 30,288 base
    * - `Clock balance after release 1.1 <clock_balance.rst>`_
-     - routed base and late change; clock report, slack and electrical checks of the sign-off on the base
-     - +27.0 base (sign-off slack check)
+     - recorded whole sign-off of the base: PASS, 123.2 mW; late change: frozen, equivalence and slack
+       checks; clock skew 38.3 ps at SS, lanes met
+     - +27.0 base (sign-off)
      - 0
-     - +10.3 at FF
+     - +9.5 at FF
      - 0 (global route)
      - 0
-     - \-
+     - 30,296 base

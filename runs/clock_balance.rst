@@ -101,6 +101,65 @@ on the extracted wires (release 1.1: +34.1, +18.0 and +9.9). The late change was
 base: 78 cells added, 11 gates removed, none moved or resized, and its final checks pass (setup +19.9 ps,
 hold +9.0 ps at FF). The ``[frozen] except`` list lost the hold buffer that release 1.1's change removed.
 
+Sign-off
+--------
+
+The balanced base's recorded whole run (``make signoff-base SIGNOFF_FLAGS=--record``, 4 jobs, 77 minutes, on
+commit ``4a77269``, whose layout flow is that of ``5422192``)::
+
+    PASS  clocks       16 of 16 items passed, 3841 s
+    SIGNOFF PASS kazbek_ed: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Base, recorded whole runs (``power_mw`` and IR drop are estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Balanced
+   * - Setup slack, ``func`` at SS
+     - +39.9 ps
+     - +27.0 ps
+   * - Hold slack at FF, at SS
+     - +9.6, +19.7 ps
+     - +9.5, +11.1 ps
+   * - ``power_mw``, of which clock
+     - 123.1, 13.1 mW
+     - 123.2, 13.2 mW
+   * - Static IR drop
+     - 1.51% (10.6 mV)
+     - 1.45% (10.2 mV)
+   * - Cells placed, cell area
+     - 93,186, 15,451 um2
+     - 93,368, 15,458 um2
+
+Its worst setup paths all start at the fit engine's ``job_numerator[0]`` or ``back_state[0]`` and end in
+the divider's shifter (+27.0, +34.9, +36.6, +39.9 ps), then the lane 4 link error counter (+42.9 ps). The
+worst is launched behind the fit engine's job gate on the middle branch, which the balance fed through one
+more buffer, so its clock arrives at 386.9 ps at SS; it is captured behind the divider's run gate on the
+east branch, at 323.8 ps (``timing/func/SS/setup.rpt`` of the run). 63 ps of clock skew count against
+it, against 45 ps in release 1.1. The worst hold paths are register to register at the repair's 10 ps margin (+9.5 ps,
+``u_fit_engine.response_data[1]`` to ``lanes_remaining[2]``), the same in both modes.
+
+The late change on the balanced base was not run through a whole sign-off. Its frozen and equivalence
+checks and its slack are in the next paragraph; its row of ``runs/signoff.csv`` is still the one of release
+1.1, so the record check of a whole run of the late change compares it with those figures.
+
+``signoff run signoff/kazbek_ed_eco.toml --only frozen,equiv,slack`` on the late change of the balanced
+base (4 jobs, 10 minutes)::
+
+    PASS  frozen       11 of 11 items passed, 209 s
+    PASS  equiv        6 of 6 items passed, 359 s
+    PASS  slack        36 of 36 items passed, 610 s
+    figures: period_ns=0.6776 setup_slack_ns=0.027037 hold_slack_ns=0.009479
+    SIGNOFF PARTIAL kazbek_ed_eco (not signed off): 3 passed; not run: ...
+
+The change's own worst setup path, the fit's admission test, was +19.5 ps in release 1.1 and is no longer
+the worst (+27.0 ps is the base's divider path). ``make handoff handoff-check`` wrote and read back the
+views of both balanced revisions: every check passed, with the scan chain descriptions equal to the
+flushes (19 of 19 chains each) and the netlist with its SS parasitics at +20.10 and +11.09 ps in ``func``.
+The integration notes' figures of insertion and minimum period are those of release 1.1 and were not
+measured again on these views.
+
 Trials not kept
 ---------------
 

@@ -1,19 +1,19 @@
 name,figure,value
 kazbek_ed,bench_bin_update_cycles,8
 kazbek_ed,bench_compared_pct,100
-kazbek_ed,cell_area_um2,15450.9
+kazbek_ed,cell_area_um2,15458.2
 kazbek_ed,core_area_um2,43133.5
 kazbek_ed,die_area_um2,43133.5
 kazbek_ed,excepted_endpoints,624
 kazbek_ed,exceptions,8
-kazbek_ed,hold_slack_ns,0.009563
+kazbek_ed,hold_slack_ns,0.009479
 kazbek_ed,max_delays_ns,0.6776
 kazbek_ed,period_ns,0.6776
-kazbek_ed,power_mw,123.139
-kazbek_ed,setup_slack_ns,0.039935
+kazbek_ed,power_mw,123.232
+kazbek_ed,setup_slack_ns,0.027003
 kazbek_ed,synth_cells,80380
 kazbek_ed,timed_endpoints,93884
-kazbek_ed,wire_length_um,568849
+kazbek_ed,wire_length_um,569604
 kazbek_ed_eco,bench_bin_update_cycles,8
 kazbek_ed_eco,bench_compared_pct,100
 kazbek_ed_eco,cell_area_um2,15459.3
