@@ -1,5 +1,5 @@
 diff --git a/model/kazbek_model_pkg.sv b/model/kazbek_model_pkg.sv
-index a070bcf..1ec8163 100644
+index befd7b7..8cdea77 100644
 --- a/model/kazbek_model_pkg.sv
 +++ b/model/kazbek_model_pkg.sv
 @@ -255,6 +255,8 @@ package kazbek_model_pkg;
@@ -11,7 +11,7 @@ index a070bcf..1ec8163 100644
  
      bit sweep_active;
      bit fit_active;
-@@ -296,6 +298,8 @@ package kazbek_model_pkg;
+@@ -300,6 +302,8 @@ package kazbek_model_pkg;
          locked[lane] = 0;
          done_known[lane] = 1;
          done[lane] = 0;
@@ -20,7 +20,7 @@ index a070bcf..1ec8163 100644
        end
        sweep_active = 0;
        fit_active = 0;
-@@ -341,6 +345,16 @@ package kazbek_model_pkg;
+@@ -346,6 +350,16 @@ package kazbek_model_pkg;
        return {16'h0, errors[47:0]};
      endfunction
  
@@ -37,7 +37,7 @@ index a070bcf..1ec8163 100644
      function void start_sweep();
        swept_grid = sweep_grid;
        swept_timing = sweep_timing;
-@@ -350,6 +364,8 @@ package kazbek_model_pkg;
+@@ -355,6 +369,8 @@ package kazbek_model_pkg;
          swept_profile[lane] = profile[lane];
          done_known[lane] = !swept_lane[lane];
          done[lane] = !swept_lane[lane];
@@ -46,7 +46,7 @@ index a070bcf..1ec8163 100644
        end
        sweep_active = 1;
      endfunction
-@@ -416,7 +432,7 @@ package kazbek_model_pkg;
+@@ -421,7 +437,7 @@ package kazbek_model_pkg;
              e = longint'(bin_words[lane][point][47:0]);
              if (!bin_known[lane][point]) begin
                known = 0;
@@ -55,17 +55,17 @@ index a070bcf..1ec8163 100644
                k = log4(compared) - log4(e);
                if (k < 0) begin
                  k = 0;
-@@ -507,6 +523,8 @@ package kazbek_model_pkg;
+@@ -512,6 +528,8 @@ package kazbek_model_pkg;
              care[0] = locked_known[lane];
              word[3] = done[lane];
              care[3] = done_known[lane];
 +            word[7] = overflow[lane];
 +            care[7] = overflow_known[lane];
            end else begin
-             care = '0;
+             care = snapshots_clear ? '1 : '0;
            end
 diff --git a/rtl/macros/fakeram_256x64.sv b/rtl/macros/fakeram_256x64.sv
-index 31dc8cf..922d2c9 100644
+index 8c89eba..c94e832 100644
 --- a/rtl/macros/fakeram_256x64.sv
 +++ b/rtl/macros/fakeram_256x64.sv
 @@ -2,7 +2,8 @@
@@ -105,10 +105,10 @@ index 31dc8cf..922d2c9 100644
      for (int i = 0; i < 3; i++) begin
        x ^= x << 13;
 diff --git a/tb/kazbek_ed_tb.sv b/tb/kazbek_ed_tb.sv
-index 2ba63da..00b38b2 100644
+index 1a0f614..7395436 100644
 --- a/tb/kazbek_ed_tb.sv
 +++ b/tb/kazbek_ed_tb.sv
-@@ -806,6 +806,19 @@ module kazbek_ed_tb;
+@@ -881,6 +881,19 @@ module kazbek_ed_tb;
          model.q_table[k] = '1;
          model.q_known[k] = 1;
        end
@@ -129,10 +129,10 @@ index 2ba63da..00b38b2 100644
        model.forget_memories();
      end
 diff --git a/tb/kazbek_ed_tests.svh b/tb/kazbek_ed_tests.svh
-index 4b38a45..8f37dff 100644
+index 04fc60b..979903c 100644
 --- a/tb/kazbek_ed_tests.svh
 +++ b/tb/kazbek_ed_tests.svh
-@@ -778,6 +778,107 @@
+@@ -821,6 +821,107 @@
                         lane, cycles, counter_delta(lane, 1), counter_delta(lane, 2), per_word, counter_delta(lane, 0)));
        end
      end
@@ -220,7 +220,7 @@ index 4b38a45..8f37dff 100644
 +    read_lane_states();
 +    wait_idle();
 +    reset_fall(1, 0);
-+    reset_rise(1, 0, 16 * 2.0 * main_half + 0.002);
++    reset_rise(1, 0, minimum_reset());
 +    wait_idle();
 +    read_lane_states();
 +    read_all(0, lanes);

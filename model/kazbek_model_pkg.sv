@@ -259,6 +259,10 @@ package kazbek_model_pkg;
     bit sweep_active;
     bit fit_active;
     bit fit_done;
+
+    // timestamp and counter snapshots still at their reset value of 0
+    bit snapshots_clear;
+
     int answers;
 
     function new();
@@ -300,6 +304,7 @@ package kazbek_model_pkg;
       sweep_active = 0;
       fit_active = 0;
       fit_done = 0;
+      snapshots_clear = 1;
     endfunction
 
     // lock state that the testbench has made sure of, until it forgets it
@@ -508,7 +513,7 @@ package kazbek_model_pkg;
             word[3] = done[lane];
             care[3] = done_known[lane];
           end else begin
-            care = '0;
+            care = snapshots_clear ? '1 : '0;
           end
         end
         3: begin
@@ -535,7 +540,7 @@ package kazbek_model_pkg;
                 care[18:17] = 2'b11;
               end
             end
-            1: care = '0;
+            1: care = snapshots_clear ? '1 : '0;
             2: word = sweep_grid;
             3: word = sweep_timing;
             default: word = fit_targets;
@@ -642,7 +647,8 @@ package kazbek_model_pkg;
             return error_answer(head, ERR_LENGTH);
           end
           case (address)
-            CMD_SNAPSHOT, CMD_CLEAR_COUNTERS, CMD_STOP_SWEEP: ;
+            CMD_SNAPSHOT: snapshots_clear = 0;
+            CMD_CLEAR_COUNTERS, CMD_STOP_SWEEP: ;
             CMD_RESYNC: begin
               foreach (lane_control[lane]) begin
                 if (lane_control[lane][0]) begin

@@ -34,9 +34,12 @@ module kazbek_ed_tb;
   localparam int LANES = 8;
   localparam int MACRO_INSTANCES = 26;
 
-  // packet latencies at the nominal clocks, from the edge that takes the last beat
+  // Packet latencies from the fabric edge that takes the last beat. A sweep starts after clk_main
+  // cycles alone. A global read's header leaves in the fifth clk_fabric cycle after the eleventh
+  // clk_main cycle, and each of the two synchronizers may add a cycle of its own clock.
   localparam int SWEEP_START_CYCLES = 22;
-  localparam int READ_ANSWER_CYCLES = 10;
+  localparam int READ_MAIN_CYCLES = 11;
+  localparam int READ_FABRIC_CYCLES = 5;
 
   // ports
   logic                clk_main;
@@ -100,6 +103,7 @@ module kazbek_ed_tb;
   int     main_low_edges = 0;
   int     fabric_low_edges = 0;
   longint release_cycle = 0;
+  realtime release_time = 0;
   int     ready_wait_max = 0;
   bit     ready_wait_on = 0;
 
@@ -137,6 +141,21 @@ module kazbek_ed_tb;
     return ($urandom % 100) < percent;
   endfunction
 
+  // A wait that spans both domains is limited by the cycles it may take in each.
+  function automatic realtime cycles_time(longint main_cycles, longint fabric_cycles);
+    return main_cycles * 2.0 * main_half + fabric_cycles * 2.0 * fabric_half;
+  endfunction
+
+  // the specification's shortest reset: 16 clk_main and 8 clk_fabric cycles
+  function automatic realtime minimum_reset();
+    realtime length;
+    length = 16 * 2.0 * main_half;
+    if (8 * 2.0 * fabric_half > length) begin
+      length = 8 * 2.0 * fabric_half;
+    end
+    return length + 0.002;
+  endfunction
+
   // clocks
   initial begin
     real period_ns;
@@ -149,27 +168,35 @@ module kazbek_ed_tb;
     end
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       main_half = period_ns / 2.0;
-      fabric_half = period_ns * (1.25 / 0.6776) / 2.0;
     end
+    if ($value$plusargs("fabric_period_ns=%f", period_ns)) begin
+      fabric_half = period_ns / 2.0;
+    end
+
+    // Edges are placed from the start rather than one half period after the other, so that a half
+    // period that the time unit can't hold (0.31035 ns) leaves no drift, only a picosecond of jitter.
     clk_main = 1'b0;
-    forever begin
-      #(main_half);
+    for (longint edge_number = 1; ; edge_number++) begin
+      #(edge_number * main_half - $realtime);
       clk_main = ~clk_main;
     end
   end
 
   initial begin
+    realtime start;
     clk_fabric = 1'b0;
-    #(0.05 + 0.001 * ($urandom % 500));
-    forever begin
-      #(fabric_half);
+    start = 0.05 + 0.001 * ($urandom % 500);
+    #(start);
+    for (longint edge_number = 1; ; edge_number++) begin
+      #(start + edge_number * fabric_half - $realtime);
       clk_fabric = ~clk_fabric;
     end
   end
 
-  // watchdog
+  // watchdog, once the periods are read
   initial begin
-    #(400_000.0);
+    #0;
+    #(cycles_time(300_000, 160_000));
     $display("BENCH FAIL: watchdog expired in test %s", test_name);
     $finish;
   end
@@ -462,6 +489,7 @@ module kazbek_ed_tb;
     end
     main_window = 0;
     release_cycle = main_cycle;
+    release_time = $realtime;
     ready_wait_on = 1;
     no_gap = 1;
   endtask
@@ -477,14 +505,20 @@ module kazbek_ed_tb;
     m_axis_tready = 1'b0;
   end
 
+  // times of the latest rising edges, by edge number
+  realtime main_rise_time [256];
+  realtime fabric_rise_time [256];
+
   // Rising edges of both clocks. A packet keeps the counts at the edge that takes its last beat, where
   // a clk_main edge at the same instant counts as a later one.
   always @(posedge clk_main) begin
     main_rises <= main_rises + 1;
+    main_rise_time[(main_rises + 1) % 256] = $realtime;
   end
 
   always @(posedge clk_fabric) begin
     fabric_rises <= fabric_rises + 1;
+    fabric_rise_time[(fabric_rises + 1) % 256] = $realtime;
     if (tx_current != null && s_axis_tvalid && s_axis_tready === 1'b1 && tx_index == tx_current.beats.size() - 1) begin
       tx_current.taken_main = main_rises;
       tx_current.taken_fabric = fabric_rises + 1;
@@ -575,8 +609,8 @@ module kazbek_ed_tb;
         if (main_cycle - release_cycle > ready_wait_max) begin
           ready_wait_max = int'(main_cycle - release_cycle);
         end
-      end else if (main_cycle - release_cycle > 160) begin
-        fail("s_axis_tready did not rise after the reset");
+      end else if ($realtime - release_time > cycles_time(32, 8)) begin
+        fail("s_axis_tready did not rise within 32 clk_main and 8 clk_fabric cycles of the reset's end");
         ready_wait_on = 0;
       end
     end
@@ -727,10 +761,10 @@ module kazbek_ed_tb;
   endfunction
 
   task automatic wait_packet(tx_packet packet);
-    longint limit;
-    limit = main_cycle + 60000;
+    realtime limit;
+    limit = $realtime + cycles_time(20_000, 20_000);
     while (!packet_finished(packet)) begin
-      if (main_cycle > limit) begin
+      if ($realtime > limit) begin
         fail("no answer to a request");
         return;
       end
@@ -739,10 +773,10 @@ module kazbek_ed_tb;
   endtask
 
   task automatic wait_idle();
-    longint limit;
-    limit = main_cycle + 100000;
+    realtime limit;
+    limit = $realtime + cycles_time(40_000, 32_000);
     while (busy()) begin
-      if (main_cycle > limit) begin
+      if ($realtime > limit) begin
         fail($sformatf("packets still open: %0d to send, %0d answers due", tx_queue.size(), expected.size()));
         return;
       end
@@ -873,11 +907,11 @@ module kazbek_ed_tb;
 
   task automatic wait_locked(logic [7:0] lanes);
     logic [63:0] state;
-    longint limit;
-    limit = main_cycle + 4000;
+    realtime limit;
+    limit = $realtime + cycles_time(2_000, 1_000);
     do begin
       global_state(state);
-      if (main_cycle > limit) begin
+      if ($realtime > limit) begin
         fail($sformatf("lanes %b not locked, state %h", lanes, state));
         return;
       end
@@ -886,12 +920,12 @@ module kazbek_ed_tb;
 
   task automatic wait_sweep(logic [7:0] lanes, bit stop_after);
     logic [63:0] state;
-    longint limit;
-    limit = main_cycle + 80000;
+    realtime limit;
+    limit = $realtime + cycles_time(72_000, 4_000);
     do begin
       wait_fabric(60);
       global_state(state);
-      if (main_cycle > limit) begin
+      if ($realtime > limit) begin
         fail($sformatf("sweep set not done, state %h", state));
         return;
       end
@@ -903,7 +937,7 @@ module kazbek_ed_tb;
       void'(command(CMD_STOP_SWEEP));
       do begin
         global_state(state);
-        if (main_cycle > limit) begin
+        if ($realtime > limit) begin
           fail($sformatf("sweep set not stopped, state %h", state));
           return;
         end
@@ -916,12 +950,12 @@ module kazbek_ed_tb;
 
   task automatic wait_fit();
     logic [63:0] state;
-    longint limit;
-    limit = main_cycle + 80000;
+    realtime limit;
+    limit = $realtime + cycles_time(72_000, 4_000);
     do begin
       wait_fabric(40);
       global_state(state);
-      if (main_cycle > limit) begin
+      if ($realtime > limit) begin
         fail($sformatf("fit not done, state %h", state));
         return;
       end
@@ -1121,7 +1155,7 @@ module kazbek_ed_tb;
   task automatic power_up();
     wait_main(2 + $urandom % 6);
     reset_fall(1, 1);
-    reset_rise(1, 1, 2.0 * main_half * (16 + $urandom % 8) + 0.002);
+    reset_rise(1, 1, minimum_reset() + 2.0 * main_half * ($urandom % 8));
     powered = 1;
     check_reset_values();
     fill_memories(1);

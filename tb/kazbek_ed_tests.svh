@@ -145,12 +145,13 @@
   // ------------------------------------------------------------------
   realtime shortest_reset;
 
-  // resets in mid-traffic at offsets across a long answer and a long load
+  // Resets in mid-traffic at offsets across a long answer and a long load. Snapshots are taken before
+  // each reset, and after a main reset they read 0 until the next SNAPSHOT.
   task automatic test_reset_alone(bit main);
     logic [7:0] lanes;
     lanes = 8'h81;
     power_up();
-    shortest_reset = 16 * 2.0 * main_half + 0.002;
+    shortest_reset = minimum_reset();
     gap_percent = 20;
     ready_percent = 70;
     load_table(0, 255);
@@ -163,18 +164,20 @@
 
     for (int trial = 0; trial < 16; trial++) begin
       int offset;
-      offset = trial * 21 + $urandom % 21;
+      offset = trial * 11 + $urandom % 11;
       set_grid(trial + 1, 3, 2 * trial, 5);
       wait_idle();
+      void'(command(CMD_SNAPSHOT));
       void'(read_request(0, 0, 128 * (trial % 4), 128));
       load_table(64, 82);
       void'(read_request(4, 0, 2, 3));
       void'(read_request(0, 7, trial, 1 + trial));
-      wait_main(offset);
+      wait_fabric(offset);
       reset_fall(main, !main);
-      void'(read_request(4, 0, 2, 2));
+      void'(read_request(4, 0, 1, 3));
       void'(read_request(0, 7, 100 + trial, 30 + trial));
       void'(read_request(3, trial % LANES, 0, 4));
+      void'(read_request(2, (trial + 7) % LANES, 1, 4));
       reset_rise(main, !main, shortest_reset + 0.1 * ($urandom % 40));
       wait_idle();
       if (main && (phy_eye_phase !== '0 || phy_eye_threshold !== '0)) begin
@@ -187,13 +190,14 @@
   // ------------------------------------------------------------------
   task automatic test_reset_short();
     realtime minimum;
+    int      span;
     // random start: clocks run, resets high, no assumption on the state
     wait_main(20 + $urandom % 40);
-    minimum = 16 * 2.0 * main_half;
-    if (8 * 2.0 * fabric_half > minimum) begin
-      minimum = 8 * 2.0 * fabric_half;
-    end
-    minimum += 0.002;
+    minimum = minimum_reset();
+
+    // Offsets run over every clk_main cycle from a read's first beat until its three-word answer has
+    // left: the read's clk_main and clk_fabric cycles, four beats, and a cycle of each synchronizer.
+    span = int'(cycles_time(READ_MAIN_CYCLES + 1, READ_FABRIC_CYCLES + 5) / (2.0 * main_half));
     reset_fall(1, 1);
     reset_rise(1, 1, minimum);
     powered = 1;
@@ -201,7 +205,7 @@
     gap_percent = 0;
     ready_percent = 100;
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 24; offset++) begin
+      for (int offset = 0; offset < span; offset++) begin
         tx_packet packet;
         set_grid(offset + 1, kind + 1, offset, 3);
         void'(read_request(4, 0, 2, 1));
@@ -402,21 +406,40 @@
     end
   endtask
 
-  // Global reads into an idle block. The header beat leaves a fixed number of fabric cycles after the
-  // request, and each of the two synchronizers may add one.
+  // fabric rises after a clk_main rise, up to and including a later fabric rise
+  function automatic int fabric_rises_after(longint main_rise, longint fabric_rise);
+    int count;
+    count = 0;
+    for (longint rise = fabric_rise; rise > fabric_rise - 64; rise--) begin
+      if (fabric_rise_time[rise % 256] <= main_rise_time[main_rise % 256]) begin
+        break;
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Global reads into an idle block, timed against both clocks
   task automatic check_read_latency(int trials);
     for (int trial = 0; trial < trials; trial++) begin
       tx_packet packet;
-      int       cycles;
+      int       earliest;
+      int       latest;
       wait_idle();
       wait_main(64 + $urandom % 8);
       answer_rise = 0;
       packet = read_request(4, 0, $urandom % 5, 1);
       wait_packet(packet);
-      cycles = int'(answer_rise - packet.taken_fabric);
-      if (answer_rise == 0 || cycles < READ_ANSWER_CYCLES || cycles > READ_ANSWER_CYCLES + 2) begin
-        fail($sformatf("global read answered %0d fabric cycles after its request, expected %0d to %0d", cycles,
-                       READ_ANSWER_CYCLES, READ_ANSWER_CYCLES + 2));
+      earliest = fabric_rises_after(packet.taken_main + READ_MAIN_CYCLES, answer_rise);
+      latest = fabric_rises_after(packet.taken_main + READ_MAIN_CYCLES + 1, answer_rise);
+      if (answer_rise == 0 || earliest < READ_FABRIC_CYCLES || latest > READ_FABRIC_CYCLES + 1) begin
+        fail($sformatf("global read answered %0d fabric cycles after its request, %0d after its clk_main cycle %0d, expected %0d or %0d after cycle %0d or %0d",
+                       answer_rise - packet.taken_fabric, earliest, READ_MAIN_CYCLES, READ_FABRIC_CYCLES,
+                       READ_FABRIC_CYCLES + 1, READ_MAIN_CYCLES, READ_MAIN_CYCLES + 1));
+      end
+      if (verbose) begin
+        $display("global read: %0d fabric cycles after its request, %0d after clk_main cycle %0d",
+                 answer_rise - packet.taken_fabric, earliest, READ_MAIN_CYCLES);
       end
     end
   endtask
@@ -589,7 +612,7 @@
     logic [7:0] lanes;
     int         delays [4];
     lanes = 8'hff;
-    delays = '{0, 60, 300, 900};
+    delays = '{0, 110, 550, 1660};
     power_up();
     gap_percent = 5;
     ready_percent = 95;
@@ -625,7 +648,7 @@
         model.contours[2][word] = earlier[word];
       end
       void'(command(CMD_START_FIT));
-      wait_fabric(delays[trial]);
+      wait_main(delays[trial]);
       void'(send_custom(beats, answer));
       void'(read_request(0, 2, 64 * trial, 128));
       void'(read_request(3, 1, 0, 4));

@@ -68,7 +68,7 @@ module snapshot_reset_tb;
     .m_axis_tready     (1'b1)
   );
 
-  // clocks, +period_ns scales both
+  // clocks, +period_ns for clk_main and +fabric_period_ns for clk_fabric
   real main_half = 0.3388;
   real fabric_half = 0.625;
 
@@ -76,7 +76,9 @@ module snapshot_reset_tb;
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       main_half = period_ns / 2.0;
-      fabric_half = period_ns * (1.25 / 0.6776) / 2.0;
+    end
+    if ($value$plusargs("fabric_period_ns=%f", period_ns)) begin
+      fabric_half = period_ns / 2.0;
     end
     forever #(main_half) clk_main = ~clk_main;
   end
