@@ -475,7 +475,8 @@ signoff-early: $(EARLY_LAYOUT)
 SIGNOFF_FLAGS ?=
 WHOLE_JOBS ?= 4
 SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail final-checks-fail scan-flush reset-x \
-  snapshot-reset equiv-final equiv-gating equiv-gating-fail fill-trace fill-trace-fail eco-grid signoff-eco handoff-check
+  snapshot-reset bench-periods bench-periods-fail equiv-final equiv-gating equiv-gating-fail fill-trace fill-trace-fail eco-grid \
+  signoff-eco handoff-check
 
 # Each whole run ends with its worst paths: five setup paths at SS in func and five hold paths at FF each mode.
 signoff-base: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
@@ -580,8 +581,8 @@ final-checks-fail: $(FINAL_LAYOUT)
 .PHONY: check-targets check-targets-fail final-checks-fail
 
 # CI: every step runs even after one fails; a step that needs a failed one fails too
-CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench fill-trace snapshot-reset signoff-function \
-  signoff-routed
+CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench bench-periods bench-periods-fail fill-trace \
+  snapshot-reset signoff-function signoff-routed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -653,6 +654,54 @@ $(ECO_DIR)/cells_changed.txt: $(ECO_BASE_DIR)/kazbek_ed.v $(ECO_SYNTH_DIR)/kazbe
 	@sed '/^$$/q' $@
 
 eco-rtl: $(ECO_DIR)/bench_passed $(ECO_DIR)/cells_changed.txt
+
+# Every run of the bench and of the late change's bench at the main periods of the speed grades, with
+# clk_fabric at its own period. The periods run side by side, each revision's runs one after the other.
+BENCH_PERIODS := 0.6776 0.6429 0.6207
+FABRIC_PERIOD := $(call design_words,clocks 1 period_ns)
+PERIODS_DIR := $(BUILD)/bench_periods
+LIMITS := signoff/kazbek_ed.limits.toml
+
+$(PERIODS_DIR)/passed: $(BENCH_DIR)/passed $(ECO_DIR)/bench_passed scripts/check_bench_periods.py $(LIMITS)
+	@rm -rf $(PERIODS_DIR)
+	@mkdir -p $(PERIODS_DIR)
+	@for period in $(BENCH_PERIODS); do \
+	  for revision in base eco; do \
+	    folder=$(BENCH_DIR); test $$revision = eco && folder=$(ECO_DIR); run=0; \
+	    while read -r plusargs; do \
+	      run=$$((run + 1)); log=$$revision-$$period-run$$run.log; \
+	      echo "$$revision $$period $$log $$plusargs" >> $(PERIODS_DIR)/runs-$$period.txt; \
+	    done < $$folder/runs.txt; \
+	  done; \
+	done
+	@for period in $(BENCH_PERIODS); do \
+	  ( while read -r revision period log plusargs; do \
+	      folder=$(BENCH_DIR); test $$revision = eco && folder=$(ECO_DIR); \
+	      $(call run_simulation,$$folder/files.f,$(BENCH_TOP),$(SEED),$$plusargs +fabric_period_ns=$(FABRIC_PERIOD) \
+	        +period_ns=$$period,$(PERIODS_DIR)/$$log); \
+	    done < $(PERIODS_DIR)/runs-$$period.txt ) & \
+	done; wait
+	@cat $(foreach period,$(BENCH_PERIODS),$(PERIODS_DIR)/runs-$(period).txt) > $(PERIODS_DIR)/runs.txt
+	python3 scripts/check_bench_periods.py $(PERIODS_DIR) $(LIMITS)
+	@touch $@
+
+bench-periods: $(PERIODS_DIR)/passed
+
+# the judgement of those runs must fail on a run that did not pass and on a workload figure over its goal
+bench-periods-fail: $(PERIODS_DIR)/passed
+	@rm -rf $(PERIODS_DIR)/bad
+	@mkdir -p $(PERIODS_DIR)/bad
+	@cp $(PERIODS_DIR)/runs.txt $(PERIODS_DIR)/*.log $(PERIODS_DIR)/bad/
+	@sed -i '$$d' $(PERIODS_DIR)/bad/base-0.6207-run2.log
+	@sed -i 's/^FIGURE bin_update_cycles .*/FIGURE bin_update_cycles 11/' $(PERIODS_DIR)/bad/eco-0.6429-run1.log
+	@if python3 scripts/check_bench_periods.py $(PERIODS_DIR)/bad $(LIMITS) > $(PERIODS_DIR)/bad/judgement.txt; then \
+	  echo "bench-periods-fail: a faulty set of runs passed"; exit 1; fi
+	@grep '^FAIL' $(PERIODS_DIR)/bad/judgement.txt
+	@test $$(grep -c '^FAIL' $(PERIODS_DIR)/bad/judgement.txt) -eq 2 || \
+	  { echo "bench-periods-fail: expected exactly the two faults"; exit 1; }
+	@echo "bench-periods-fail: both faults failed as they must"
+
+.PHONY: bench-periods bench-periods-fail
 
 # memory fills: the trace of tests/fill_trace.sv on the base and late-change benches, where every fill must
 # reach all SRAM models in time; models that refill on their own (gated) clock must come out short
