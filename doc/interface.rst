@@ -30,7 +30,8 @@ Ports
      - 1
      - in
      -
-     - Packet clock, 800 MHz, asynchronous to ``clk_main``
+     - Packet clock, 800 MHz, asynchronous to ``clk_main``, with no fixed
+       ratio to it
    * - ``rst_main_n``
      - 1
      - in
@@ -442,7 +443,9 @@ later, so each crossing can add one cycle to the minimum.
        lane further from the middle (25 or 26 for lanes 0 and 7)
    * - ``READ`` of the global target
      - ``m_axis_tvalid`` rises with the header beat
-     - 10 to 12 ``clk_fabric`` cycles at the nominal clocks
+     - 5 ``clk_fabric`` cycles after the 11th ``clk_main`` cycle, which
+       is 10 to 12 ``clk_fabric`` cycles at the nominal clocks and 9 to
+       11 with ``clk_main`` at 0.6207 ns
 
 Read targets
 ------------
@@ -634,8 +637,10 @@ cycles (10.84 ns at the nominal clocks), with both clocks running.
   reset.
 
 After either reset ``s_axis_tready`` stays low until both domains have
-left reset; then it rises within 64 main cycles. No beat is taken while
-the logic behind the port is in reset.
+left reset. It rises at most 32 ``clk_main`` cycles and 8 ``clk_fabric``
+cycles after the later reset pin rises, because the link reset runs a
+handshake through both domains. No beat is taken while the logic behind
+the port is in reset.
 
 Scan and clock gating
 ---------------------
