@@ -187,6 +187,140 @@ lanes earlier, not later. A first version of the balance, in which every depth a
 subtree, fed nearly every subtree through a buffer while the aim rose from 407 to 450 ps over the depths,
 and was not routed.
 
+Lane trim steps that leave a lane earlier
+-----------------------------------------
+
+The lane trim steps the buffers behind an early lane's front gate down the ladder, and it kept every step
+that stayed within 2 ps past the latest lane and met the slew aim. A smaller buffer also loads the gate
+less, and the gate's speed-up can outweigh the buffer's own slow-down, so a kept step could leave the lane
+earlier. In the change tried here a step is kept only if it makes the lane later, and every kept step is
+written to the tree stage's log with the lane, the cells, their old and new masters and the lane's arrival
+before and after.
+
+The tree stage was run by hand on copies of the flow outside the repository, from the placed database of
+commit ``25cdd05``, with the command line of ``make cts`` (4 threads, seed 1). Each run took 68 to 82 s.
+The unchanged flow gave the recorded tree stage again, with the same master and location for every
+instance and the same DEF byte for byte. With the kept steps written out, 5 of the base's 16 steps made a
+lane earlier, so the note under Not covered that no such step was taken in the base is wrong. On lanes 0,
+1 and 3 the first step cost 1.5 to 1.8 ps and opened the way to a second step that gained 5.0 to 6.2 ps:
+
+.. code-block:: text
+
+   lane clock arrivals before the trim: 411.2 408.2 413.9 409.5 405.2 412.7 398.8 404.5
+   lane 0: clkbuf_2_1__f__024263_ BUFx12f_ASAP7_75t_L -> BUFx8_ASAP7_75t_L, 411.2 -> 409.7 ps
+   lane 0: clkbuf_2_0__f__024263_ BUFx12f_ASAP7_75t_L -> BUFx8_ASAP7_75t_L, 409.7 -> 414.7 ps
+
+With the change those first steps are refused. Lane 0 takes no step. Lanes 1 and 3 take one step that makes
+them less than 0.05 ps later, after which no remaining step makes them later. Lanes 6 and 7 are each spared
+a step that made them 0.3 ps earlier, and end 0.3 ps later. The lanes leave the trim 7.3 ps apart instead of
+4.7 ps, so the change does not fix the trim on its own. The trim takes one step at a time, and the base's
+lanes 0, 1 and 3 reach the latest lane only through a step that first makes them earlier.
+
+With BUFx3 and BUFx2 below BUFx4 on the trim's ladder (the tree builder's list unchanged), the unchanged
+trim kept three BUFx3 steps, two of which made their lane earlier, and lane 6 ended 0.8 ps earlier than on
+the flow's ladder. With the change, the four steps of a single buffer to BUFx3 all left their lane no later
+and were refused, for example ``clkbuf_2_0__f__024262_`` of lane 6 from 409.0 to 408.3 ps. That run equals
+the change on the flow's ladder, instance for instance. No step to BUFx2 was kept in either run.
+
+.. list-table:: Lanes' mean PHY clock arrival after the trim, tree stage estimate at SS (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Before the trim
+     - Flow's ladder
+     - Flow's ladder, changed trim
+     - With BUFx3 and BUFx2
+     - With BUFx3 and BUFx2, changed trim
+   * - 0
+     - 411.2
+     - 414.7
+     - 411.2
+     - 414.7
+     - 411.2
+   * - 1
+     - 408.2
+     - 412.6
+     - 408.2
+     - 412.6
+     - 408.2
+   * - 2
+     - 413.9
+     - 413.9
+     - 413.9
+     - 413.9
+     - 413.9
+   * - 3
+     - 409.5
+     - 413.9
+     - 409.5
+     - 413.9
+     - 409.5
+   * - 4
+     - 405.2
+     - 412.7
+     - 412.7
+     - 412.7
+     - 412.7
+   * - 5
+     - 412.7
+     - 412.7
+     - 412.7
+     - 412.7
+     - 412.7
+   * - 6
+     - 398.8
+     - 410.5
+     - 410.8
+     - 409.7
+     - 410.8
+   * - 7
+     - 404.5
+     - 415.2
+     - 415.5
+     - 415.1
+     - 415.5
+   * - Spread
+     - 15.1
+     - 4.7
+     - 7.3
+     - 5.4
+     - 7.3
+   * - Steps kept, of them earlier
+     -
+     - 16, 5
+     - 10, 0
+     - 19, 7
+     - 10, 0
+
+Repair behind the tree then takes another course. At the end of the tree stage, on the flow's ladder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recorded trim
+     - Changed trim
+   * - Instances
+     - 100,110
+     - 100,933
+   * - Hold buffers inserted
+     - 3,564
+     - 4,118
+   * - Cell area
+     - 30,312 um2
+     - 30,403 um2
+   * - Worst setup and hold slack (placement estimate)
+     - +15.34, +9.56 ps
+     - +18.41, +9.32 ps
+
+The changed trim was not routed, and the lanes were read only by the tree stage's placement estimate, not
+by ``make clock-report``.
+
+The flow keeps the recorded trim. The change alone leaves the lanes further apart, and it would move the
+whole layout from the tree onwards. A trim that weighs a pair of steps together (the first making the lane
+earlier, the second later) would be needed, and was not written. The routed base meets the lanes' 10 ps
+at every corner with the recorded trim (7.2, 5.3 and 5.3 ps above).
+
 Not covered
 -----------
 
@@ -194,5 +328,6 @@ Not covered
   delays smaller than a buffer, or the leaves' own sizes stepped as the lane trim does.
 * The balance judges by the placement estimate, which differs from the routed arrivals by region.
 * The lane trim keeps a step down the ladder that does not pass the latest lane, even when the step makes
-  the lane earlier; the trial with BUFx3 and BUFx2 on the ladder showed it. With the ladder of the flow no
-  such step was taken in the base (no lane ended earlier than it started).
+  the lane earlier. The base takes 5 such steps of 16, and the trial with BUFx3 and BUFx2 on the ladder
+  takes 7 of 19 (Lane trim steps that leave a lane earlier, above). An earlier version of this note said
+  that the base took none; it had only compared each lane's arrival before and after the whole trim.
