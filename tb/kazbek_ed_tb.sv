@@ -125,6 +125,7 @@ module kazbek_ed_tb;
   int           packets_checked = 0;
 
   bit           no_gap = 0;
+  bit           idle_last_low = 0;
   bit           verbose = 0;
   int           hunt_word [LANES];
 
@@ -589,7 +590,7 @@ module kazbek_ed_tb;
     // AXI4-Stream leaves data and last free while valid is low
     if (!s_axis_tvalid) begin
       s_axis_tdata = {$urandom, $urandom};
-      s_axis_tlast = 1'($urandom);
+      s_axis_tlast = idle_last_low ? 1'b0 : 1'($urandom);
     end
     take_pending = s_axis_tvalid && (s_axis_tready === 1'b1);
 

@@ -184,6 +184,22 @@
         fail("phase and threshold outputs not 0 after the main reset");
       end
     end
+
+    // A main reset between packets, tlast low while the stream idles: no packet was open, so the
+    // next one is taken whole.
+    if (main) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        wait_idle();
+        idle_last_low = 1;
+        wait_fabric(4);
+        reset_fall(1, 0);
+        set_grid(trial + 20, 1, trial, 2);
+        void'(read_request(4, 0, 2, 1));
+        reset_rise(1, 0, shortest_reset);
+        wait_idle();
+        idle_last_low = 0;
+      end
+    end
     model.forget_memories();
   endtask
 
