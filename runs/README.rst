@@ -147,3 +147,12 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0 (global route)
      - 0
      - 30,296 base
+   * - `Testbench at the speed grades' clock periods <bench_periods.rst>`_
+     - both benches at ``clk_main`` 0.6776, 0.6429 and 0.6207 ns, ``clk_fabric`` 1.25 ns: 72 of 72 runs
+       pass; function checks: 29 of 30 and 20 of 20 mutants caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -223,3 +223,14 @@ Coverage fell from 98.3% to 97.9% of lines and from 96.8% to 94.7% of branches. 
 that keep their enable inside their ``always_ff`` (the lane read register, the fit engine's progress,
 gather, terms and holding groups, the read engine and parser sequences and the divider) have a hold
 branch that the gate never lets run.
+
+In the testbench
+----------------
+
+The testbench itself now reads the snapshots after a main reset, and the model checks them
+(``runs/bench_periods.rst``, Snapshots after a main reset). The sign-off's function checks on commit
+``b3d00c4`` caught 29 of the 30 mutants over all modules and all 20 in control logic. Mutant 90 fails
+every run, and ``test=long_count`` is the first to fail. Mutant 96 (the fabric port's packet-open flag
+following ``tlast`` with no beat taken) is caught by the main reset run's resets between packets, which
+were added for it when the resets' offsets changed. Mutant 31 survives as above. Line coverage is 97.9%
+and branch coverage 94.9%.
