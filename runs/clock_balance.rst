@@ -160,6 +160,42 @@ flushes (19 of 19 chains each) and the netlist with its SS parasitics at +20.10 
 The integration notes' figures of insertion and minimum period are those of release 1.1 and were not
 measured again on these views.
 
+Later, ``make signoff-eco SIGNOFF_FLAGS=--record`` (4 jobs, 98 minutes with the late change laid out again
+first) ran the whole sign-off of the late change on commit ``25cdd05`` and wrote its row of
+``runs/signoff.csv``. The late change's layout came out the same as before (78 cells added, 11 removed,
+the except list matched). Its bench was still the one of release 1.1, whose ``clk_main`` ran at 0.678 ns
+(``runs/bench_periods.rst``)::
+
+    PASS  frozen       11 of 11 items passed
+    figures: ... cell_area_um2=15467 wire_length_um=5.709e+05 power_mw=123.25 period_ns=0.6776
+      setup_slack_ns=0.027037 hold_slack_ns=0.009479 ... eco_cells=78
+    SIGNOFF PASS kazbek_ed_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Late change, whole sign-off (ps, mW)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Balanced base
+   * - Setup slack, ``func`` at SS
+     - +19.5 (the fit's admission test)
+     - +27.0 (the base's divider path)
+   * - Hold slack, FF
+     - +9.6
+     - +9.5
+   * - Power on the workload (estimate)
+     - 123.2
+     - 123.3
+   * - Static IR drop, VSS (estimate)
+     - 1.51%
+     - 1.45%
+   * - Cells added by the change
+     - 79
+     - 78
+   * - Mutants, all and control (release 1.1's bench)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
 Trials not kept
 ---------------
 

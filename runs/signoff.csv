@@ -16,17 +16,17 @@ kazbek_ed,timed_endpoints,93884
 kazbek_ed,wire_length_um,569604
 kazbek_ed_eco,bench_bin_update_cycles,8
 kazbek_ed_eco,bench_compared_pct,100
-kazbek_ed_eco,cell_area_um2,15459.3
+kazbek_ed_eco,cell_area_um2,15466.7
 kazbek_ed_eco,core_area_um2,43133.5
 kazbek_ed_eco,die_area_um2,43133.5
-kazbek_ed_eco,eco_cells,79
+kazbek_ed_eco,eco_cells,78
 kazbek_ed_eco,excepted_endpoints,624
 kazbek_ed_eco,exceptions,8
-kazbek_ed_eco,hold_slack_ns,0.009563
+kazbek_ed_eco,hold_slack_ns,0.009479
 kazbek_ed_eco,max_delays_ns,0.6776
 kazbek_ed_eco,period_ns,0.6776
-kazbek_ed_eco,power_mw,123.159
-kazbek_ed_eco,setup_slack_ns,0.019484
+kazbek_ed_eco,power_mw,123.253
+kazbek_ed_eco,setup_slack_ns,0.027037
 kazbek_ed_eco,synth_cells,80134
 kazbek_ed_eco,timed_endpoints,93916
-kazbek_ed_eco,wire_length_um,570115
+kazbek_ed_eco,wire_length_um,570896
