@@ -165,7 +165,7 @@ without their driving cell, so that no arc includes the block's test
 driver on ``clk_main``. Port delays and loads do not enter the models. The
 block's derates do (5% on cells and wires, 10% on the SRAMs): without
 them, setup and hold at the PHY inputs came out 25 and 29 ps smaller at
-SS. Its clock uncertainty enters the minimum period only (643.5 ps for
+SS. Its clock uncertainty enters the minimum period only (657.7 ps for
 ``clk_main`` at SS, of which 20 ps is the uncertainty), so the top can apply its own
 uncertainty to the port checks. ``scan_en`` was left free while the views
 were written, so the scan inputs have their checks against their clock,
@@ -179,23 +179,32 @@ and ``scan_en`` and ``test_mode`` have no arcs at all.
      - TT
      - FF
    * - ``clk_main`` insertion, base
-     - 223 to 357
-     - 169 to 282
-     - 139 to 241
+     - 234 to 353
+     - 180 to 272
+     - 149 to 227
    * - ``clk_main`` minimum period, base
-     - 643.5
-     - 462.7
-     - 384.9
+     - 657.7
+     - 462.2
+     - 383.7
    * - ``clk_main`` minimum period, late change
-     - 665.8
-     - 483.7
-     - 395.5
+     - 657.7
+     - 469.2
+     - 388.3
+   * - ``clk_fabric`` insertion, both
+     - 186 to 209
+     - 142 to 161
+     - 117 to 135
+   * - ``clk_fabric`` minimum period, both
+     - 925.6
+     - 638.2
+     - 483.9
 
-The figures come from the views that ``make handoff`` wrote on commit
-``d9c7b2d``, after the power recovery (``runs/handoff.rst``, After the
-power recovery). The late change's insertion is the base's within 0.1 ps.
-The shortest insertion is that of the SRAM clock gates, which hang two
-tree levels above the register leaves.
+The figures come from the views of the balanced clock tree (``runs/handoff.rst``,
+Balanced clock tree). The late change's insertion is the base's within
+0.1 ps. The shortest insertion is that of the SRAM clock gates, which hang
+two tree levels above the register leaves. At SS both revisions' minimum
+period is set by the fit engine's divider, whose launch and capture lie
+on different branches of the tree.
 
 Every check and clock-to-output arc counts from the block's clock pin and
 includes this insertion. The views give the insertion as clock tree path
@@ -222,7 +231,8 @@ no file sourced from outside. The port budgets count from the mean clock
 arrival at the block's registers. The routed layout gives that arrival
 through a reference pin, the register nearest the mean at all three
 corners, and each file names it together with the mean arrival at SS, TT
-and FF (318, 244 and 202 ps on ``clk_main`` in both revisions). A budget that is a share of
+and FF (347.4, 263.0 and 215.5 ps on ``clk_main`` in both revisions, and
+222.0, 168.0 and 137.6 ps on ``clk_fabric``, within 0.1 ps). A budget that is a share of
 the period is written as a number, with its formula in a comment above
 it.
 

@@ -268,3 +268,66 @@ Read without its SPEF, the same netlist has 97,996 such drivers with loads, and 
     base func: Found 183 unannotated drivers.
     base func: unannotated drivers: 183, none with a load
     netlist without parasitics: FAIL unannotated drivers: 97996 of 98179 have loads, first {clk_fabric (1 loads)} ...
+
+Balanced clock tree
+-------------------
+
+The views of both revisions were written again from the balanced layouts (``runs/clock_balance.rst``) by
+``make handoff handoff-check`` on commit ``600b485``, at 4 threads in 10 minutes, which include the late
+change's synthesis and layout made again from the patched copy of the new bench sources (the same layout,
+78 cells added). Every check passed:
+
+.. code-block:: text
+
+   base scan chains: 19 chains read back against the scan flush: 19 passed, 0 failed
+   eco scan chains: 19 chains read back against the scan flush: 19 passed, 0 failed
+   base SS: 25 passed, 0 failed
+   base views by corner: 388 arcs ordered from slowest to fastest, 0 failed
+   base func: unannotated drivers: 183, none with a load
+   base func: worst slack max 20.10
+   base func: worst slack min 11.09
+   eco func: worst slack max 20.10
+   base abutment: 17 passed, 0 failed
+   eco abutment: 17 passed, 0 failed
+
+.. list-table:: Figures of the views (ps, sharp input edge)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, base
+     - Release 1.1, late change
+     - Balanced, base
+     - Balanced, late change
+   * - ``clk_main`` insertion at SS, shortest to longest
+     - 223 to 357
+     - 223 to 357
+     - 234 to 353
+     - 234 to 353
+   * - ``clk_main`` minimum period at SS, TT, FF
+     - 643.5, 462.7, 384.9
+     - 665.8, 483.7, 395.5
+     - 657.7, 462.2, 383.7
+     - 657.7, 469.2, 388.3
+   * - ``clk_main`` mean arrival in the delivered constraints, SS / TT / FF
+     - \-
+     - \-
+     - 347.4 / 263.0 / 215.5
+     - 347.4 / 263.0 / 215.5
+   * - ``clk_fabric`` insertion at SS, minimum period at SS
+     - \-
+     - \-
+     - 186 to 209, 925.6
+     - 186 to 209, 925.6
+   * - Scan chains, flops
+     - 19, 1,021 to 1,934
+     - 19, 8 more
+     - 19, 1,021 to 1,934 (22,474)
+     - 19, 1,021 to 1,934 (22,482)
+
+The figures were read from the Liberty views (the first entry of each clock tree path and minimum period
+table), the delivered ``func`` constraints and the scan chain descriptions. The balance lifted the
+earliest leaves, so the shortest insertion grew by 11 ps and the longest fell by 4 ps. At SS the
+base's minimum period grew by 14.2 ps, because its worst setup path (the fit engine's divider) now has
+63 ps of skew against it; the late change's fell by 8.1 ps, because its own worst path no longer
+binds. Both stay below 677.6 ps. Release 1.1's mean arrivals were not read from its constraints for this
+table.
