@@ -156,3 +156,12 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - \-
      - \-
      - \-
+   * - `Release 1.2, make signoff from a clean checkout <release_1_2.rst>`_
+     - whole sign-off of both revisions with the release bars: PASS, 123.3 mW each; own checks pass, the
+       clock skew at SS open as listed
+     - +27.0 base, +27.0 change (sign-off)
+     - 0
+     - +9.5 at FF, both
+     - 0 (global route)
+     - 0
+     - 30,296 base
