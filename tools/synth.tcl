@@ -36,7 +36,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top kazbek_ed -parameter LANES=$lanes {*}$sources
-read_sdc -read_dir /opt/signoff $sdc
+# A grade's mode file may read the shared body in the folder above its own.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file normalize $sdc]]] $sdc
 
 synthesize -stages $out_dir/stages
 
