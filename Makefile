@@ -23,10 +23,35 @@ CLOCK_MACRO_SLEW_LIMIT := 60
 TARGET_LIMITS = CHECK_SLVT_LIMIT=$(SLVT_LIMIT) CHECK_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
   CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_LANE_LIMIT=$(CLOCK_LANE_LIMIT) \
   CLOCK_MACRO_SLEW_LIMIT=$(CLOCK_MACRO_SLEW_LIMIT)
+
+# Speed grade: 106 is the released one (clk_main 677.6 ps, 106.25 Gb/s lanes), 112 the 112 Gb/s one (642.8 ps).
+# Both build the same RTL; each has its own design file, constraints, limits, sign-off configurations and build
+# folder, and the 112 Gb/s grade has flow settings of its own (flow/g112). make signoff judges both.
+GRADE ?= 106
+ifeq ($(GRADE),106)
+BUILD := build
 DESIGN ?= design.json
 CONFIG ?= signoff/kazbek_ed.toml
+ECO_CONFIG := signoff/kazbek_ed_eco.toml
+LIMITS := signoff/kazbek_ed.limits.toml
+SDC_DIR := constraints
+GRADE_FILES :=
+else ifeq ($(GRADE),112)
+BUILD := build/g112
+DESIGN ?= design_112g.json
+CONFIG ?= signoff/kazbek_ed_112g.toml
+ECO_CONFIG := signoff/kazbek_ed_112g_eco.toml
+LIMITS := signoff/kazbek_ed_112g.limits.toml
+SDC_DIR := constraints/g112
+GRADE_FILES := $(wildcard flow/g112/*.tcl)
+else
+$(error GRADE is 106 or 112, not $(GRADE))
+endif
+# the layout scripts read the grade's constraints and settings from these
+export FLOW_CONSTRAINTS := $(SDC_DIR)
+export FLOW_GRADE := $(filter flow/g112/settings.tcl,$(GRADE_FILES))
+CONFIG_NAME := $(basename $(notdir $(CONFIG)))
 
-BUILD := build
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -52,7 +77,7 @@ BENCH_INCLUDES := $(call design_words,inc) $(call design_words,bench inc)
 BENCH_TIMESCALE := $(call design_words,bench timescale)
 BENCH_PERIOD := $(call design_words,clocks 0 period_ns)
 MODEL := $(call design_words,model)
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS := $(sort $(wildcard $(SDC_DIR)/*.sdc) constraints/kazbek_ed.sdc)
 
 # stamp: write the sum of the files and words given to $@, only when it differs
 define stamp
@@ -75,7 +100,7 @@ $(STAMPS)/synth.sha: FORCE
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(words $(SYNTH_SOURCES)) files, log in $(SYNTH_DIR)/synth.log"
-	$(call run_synthesis,$(SYNTH_DIR),constraints/func.sdc,$(SYNTH_SOURCES))
+	$(call run_synthesis,$(SYNTH_DIR),$(SDC_DIR)/func.sdc,$(SYNTH_SOURCES))
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@awk '$$3 == "cells" { total = $$1 } $$3 ~ /_SL$$/ { slvt += $$1 } \
 	  END { share = 100 * slvt / total; printf "SLVT cells: %d of %d (%.1f %%, at most %d %%)\n", slvt, total, share, $(SLVT_LIMIT); \
@@ -213,7 +238,7 @@ $(GATING_DIR)/base/rtl/%.sv:
 $(GATING_BEFORE)/kazbek_ed.v: $(patsubst rtl/%,$(GATING_DIR)/base/rtl/%,$(SYNTH_SOURCES)) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(@D)
 	@echo "synthesis of the sources at $(GATING_BASE), log in $(@D)/synth.log"
-	$(call run_synthesis,$(@D),constraints/func.sdc,$(patsubst rtl/%,$(GATING_DIR)/base/rtl/%,$(SYNTH_SOURCES)))
+	$(call run_synthesis,$(@D),$(SDC_DIR)/func.sdc,$(patsubst rtl/%,$(GATING_DIR)/base/rtl/%,$(SYNTH_SOURCES)))
 
 $(GATING_ACTIVITY):
 	@mkdir -p $@
@@ -243,7 +268,8 @@ gating-table: $(GATING_BEFORE)/kazbek_ed.v $(SYNTH_NETLIST) $(GATING_ACTIVITY)/w
 # layout stages, in order: each reads the last one's database (the first reads the netlist) and writes
 # build/flow/STAGE.odb and build/flow/STAGE.def
 STAGES := floorplan pdn scan_swap place cts route route_repair finish
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/eco.tcl tools/hooks/eco.tcl,$(wildcard flow/*.tcl) $(wildcard tools/hooks/*))
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/eco.tcl tools/hooks/eco.tcl,$(wildcard flow/*.tcl) $(wildcard tools/hooks/*)) \
+  $(GRADE_FILES)
 
 define layout_stage
 $(STAMPS)/$(1).sha: $(2) FORCE
@@ -448,7 +474,7 @@ $(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl scripts/open_ta
   signoff/pending $(CONSTRAINTS) Makefile
 	@rm -f $@
 	@for mode in func shift; do \
-	  CLOCK_DEF=$(FINAL_LAYOUT) SDC_FILE=constraints/$$mode.sdc CLOCK_ARRIVALS=$(FLOW_DIR)/clock_arrivals_$$mode.txt \
+	  CLOCK_DEF=$(FINAL_LAYOUT) SDC_FILE=$(SDC_DIR)/$$mode.sdc CLOCK_ARRIVALS=$(FLOW_DIR)/clock_arrivals_$$mode.txt \
 	    $(TARGET_LIMITS) openroad -no_init -no_splash -exit \
 	    -threads $(THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/clocks_$$mode.log 2>&1; \
 	  sed -n '/^mode /,/^[0-9]* passed/p' $(FLOW_DIR)/clocks_$$mode.log | grep -v "^PASS" > $(FLOW_DIR)/clocks_$$mode.txt; \
@@ -481,7 +507,7 @@ SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail f
 # Each whole run ends with its worst paths: five setup paths at SS in func and five hold paths at FF each mode.
 signoff-base: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR) -j $(WHOLE_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
-	  python3 scripts/signoff_paths.py $(BUILD)/signoff/kazbek_ed --text || status=1; exit $$status
+	  python3 scripts/signoff_paths.py build/signoff/$(CONFIG_NAME) --text || status=1; exit $$status
 
 signoff:
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
@@ -546,7 +572,7 @@ check-targets-fail: $(EARLY_LAYOUT) $(FLOW_DIR)/cts.def clock-report
 	@failed=0; $(foreach kind,$(BAD_KINDS),\
 	  BAD_IN=$(if $(filter clock,$(kind)),$(FLOW_DIR)/cts.def,$(EARLY_LAYOUT)) BAD_KIND=$(kind) BAD_OUT=$(BAD_DIR)/$(kind).def \
 	    openroad -no_init -no_splash -exit scripts/bad_layout.tcl > $(BAD_DIR)/$(kind).log 2>&1 || exit 1; \
-	  $(if $(filter clock,$(kind)),CLOCK_DEF=$(BAD_DIR)/$(kind).def SDC_FILE=constraints/func.sdc,CHECK_DEF=$(BAD_DIR)/$(kind).def) \
+	  $(if $(filter clock,$(kind)),CLOCK_DEF=$(BAD_DIR)/$(kind).def SDC_FILE=$(SDC_DIR)/func.sdc,CHECK_DEF=$(BAD_DIR)/$(kind).def) \
 	    $(TARGET_LIMITS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 	    scripts/$(if $(filter clock,$(kind)),clock_report,check_floorplan).tcl > $(BAD_DIR)/check_$(kind).log 2>&1; \
 	  status=$$?; grep '^FAIL' $(BAD_DIR)/check_$(kind).log | sed 's/^/$(kind): /'; \
@@ -632,7 +658,7 @@ $(ECO_DIR)/bench_passed: $(ECO_SRC)/patched
 $(ECO_SYNTH_DIR)/kazbek_ed.v: $(ECO_SRC)/patched tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 	@mkdir -p $(ECO_SYNTH_DIR)
 	@echo "synthesis of the patched sources, log in $(ECO_SYNTH_DIR)/synth.log"
-	$(call run_synthesis,$(ECO_SYNTH_DIR),constraints/func.sdc,$(addprefix $(ECO_SRC)/,$(SYNTH_SOURCES)))
+	$(call run_synthesis,$(ECO_SYNTH_DIR),$(SDC_DIR)/func.sdc,$(addprefix $(ECO_SRC)/,$(SYNTH_SOURCES)))
 	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 
 # the base synthesized again beside it, so that both netlists come from the same script and constraints
@@ -641,7 +667,7 @@ ECO_BASE_DIR := $(ECO_DIR)/synth_base
 $(ECO_BASE_DIR)/kazbek_ed.v: $(SYNTH_SOURCES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 	@mkdir -p $(ECO_BASE_DIR)
 	@echo "synthesis of the base sources, log in $(ECO_BASE_DIR)/synth.log"
-	$(call run_synthesis,$(ECO_BASE_DIR),constraints/func.sdc,$(SYNTH_SOURCES))
+	$(call run_synthesis,$(ECO_BASE_DIR),$(SDC_DIR)/func.sdc,$(SYNTH_SOURCES))
 	@grep -h "FLOW-040" $(ECO_BASE_DIR)/synth.log
 
 # cells of the patched netlist that the base netlist has no match for, and the reverse, over the whole netlist
@@ -657,10 +683,9 @@ eco-rtl: $(ECO_DIR)/bench_passed $(ECO_DIR)/cells_changed.txt
 
 # Every run of the bench and of the late change's bench at the main periods of the speed grades, with
 # clk_fabric at its own period. The periods run side by side, each revision's runs one after the other.
-BENCH_PERIODS := 0.6776 0.6429 0.6207
+BENCH_PERIODS := 0.6776 0.6428 0.6207
 FABRIC_PERIOD := $(call design_words,clocks 1 period_ns)
 PERIODS_DIR := $(BUILD)/bench_periods
-LIMITS := signoff/kazbek_ed.limits.toml
 
 $(PERIODS_DIR)/passed: $(BENCH_DIR)/passed $(ECO_DIR)/bench_passed scripts/check_bench_periods.py $(LIMITS)
 	@rm -rf $(PERIODS_DIR)
@@ -693,7 +718,7 @@ bench-periods-fail: $(PERIODS_DIR)/passed
 	@mkdir -p $(PERIODS_DIR)/bad
 	@cp $(PERIODS_DIR)/runs.txt $(PERIODS_DIR)/*.log $(PERIODS_DIR)/bad/
 	@sed -i '$$d' $(PERIODS_DIR)/bad/base-0.6207-run2.log
-	@sed -i 's/^FIGURE bin_update_cycles .*/FIGURE bin_update_cycles 11/' $(PERIODS_DIR)/bad/eco-0.6429-run1.log
+	@sed -i 's/^FIGURE bin_update_cycles .*/FIGURE bin_update_cycles 11/' $(PERIODS_DIR)/bad/eco-0.6428-run1.log
 	@if python3 scripts/check_bench_periods.py $(PERIODS_DIR)/bad $(LIMITS) > $(PERIODS_DIR)/bad/judgement.txt; then \
 	  echo "bench-periods-fail: a faulty set of runs passed"; exit 1; fi
 	@grep '^FAIL' $(PERIODS_DIR)/bad/judgement.txt
@@ -761,8 +786,8 @@ $(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def &: $(ECO_DIR)/target.v $(ECO
 	  $(call run_stage,flow/eco.tcl,$(ECO_LAYOUT_DIR)/eco.log)
 
 # A stale except list would only show after an hour of sign-off, so the change stops here on one.
-$(ECO_LAYOUT_DIR)/except_checked: $(ECO_LAYOUT_DIR)/eco.def signoff/kazbek_ed_eco.toml scripts/check_eco_except.py
-	python3 scripts/check_eco_except.py signoff/kazbek_ed_eco.toml $(ECO_LAYOUT_DIR)/eco.removed.txt
+$(ECO_LAYOUT_DIR)/except_checked: $(ECO_LAYOUT_DIR)/eco.def $(ECO_CONFIG) scripts/check_eco_except.py
+	python3 scripts/check_eco_except.py $(ECO_CONFIG) $(ECO_LAYOUT_DIR)/eco.removed.txt
 	@touch $@
 
 $(ECO_LAYOUT_DIR)/eco.gds: $(ECO_LAYOUT_DIR)/eco.def $(ECO_LAYOUT_DIR)/except_checked scripts/stream_gds.py
@@ -780,7 +805,7 @@ eco-grid: $(ECO_LAYOUT_DIR)/eco.def $(FINAL_LAYOUT) scripts/compare_supply.py
 
 # what the change left of the base, with its equivalence to the changed RTL
 eco-frozen: $(ECO_LAYOUT_DIR)/eco.def
-	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) --only frozen,equiv --out $(ECO_DIR)/signoff_frozen
+	signoff run $(ECO_CONFIG) -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) --only frozen,equiv --out $(ECO_DIR)/signoff_frozen
 
 # the patched copy's design file, with its paths from the project's root
 $(ECO_DIR)/design.json: $(ECO_SRC)/patched
@@ -791,7 +816,7 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/patched
 
 # the whole sign-off of the late change, in a folder of its own
 signoff-eco: $(ECO_LAYOUT_DIR)/eco.gds $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_DIR)/design.json
-	signoff run signoff/kazbek_ed_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) -j $(WHOLE_JOBS) \
+	signoff run $(ECO_CONFIG) -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) -j $(WHOLE_JOBS) \
 	  $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff; status=$$?; \
 	  python3 scripts/signoff_paths.py $(ECO_DIR)/signoff --text || status=1; exit $$status
 
@@ -826,7 +851,7 @@ $(HANDOFF_DIR)/$(1)/kazbek_ed.%: $(2).% | $(HANDOFF_DIR)/$(1)
 $(HANDOFF_DIR)/$(1)/kazbek_ed_%.spef: $(2).spef | $(HANDOFF_DIR)/$(1)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/kazbek_ed_%.sdc: $(2).odb $(2).spef constraints/%.sdc constraints/kazbek_ed.sdc \
+$(HANDOFF_DIR)/$(1)/kazbek_ed_%.sdc: $(2).odb $(2).spef $(SDC_DIR)/%.sdc constraints/kazbek_ed.sdc \
   scripts/write_constraints.tcl flow/settings.tcl | $(HANDOFF_DIR)/$(1)/work
 	CONSTRAINTS_MODE=$$* CONSTRAINTS_OUT=$$@ VIEW_LAYOUT=$(2).odb VIEW_SPEF=$(2).spef FLOW_THREADS=$(THREADS) \
 	  $$(call run_layout_script,scripts/write_constraints.tcl,$(HANDOFF_DIR)/$(1)/work/constraints_$$*.log)

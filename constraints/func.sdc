@@ -1,6 +1,8 @@
 # Kazbek-ED functional mode
 set main_period 677.6
 set fabric_period 1250.0
+# reset and crossing paths: one clk_main period of the functional mode
+set crossing_bound 677.6
 set test_value 0
 
 # port budgets, from the mean clock arrival

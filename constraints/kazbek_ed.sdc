@@ -78,7 +78,7 @@ set_output_delay {*}$fabric_outside -min 0.0 $fabric_other_outputs
 set reset_inputs [get_ports {rst_main_n rst_fabric_n}]
 set_input_delay -clock clk_main -max 0.0 $reset_inputs
 set_input_delay -clock clk_main -min 0.0 $reset_inputs
-set_max_delay 677.6 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # clock domain crossings
@@ -91,7 +91,7 @@ set into_main [get_cells {
   u_outbound_fifo.u_read_to_write.stage[0]*
   u_inbound_fifo.read_data[*
 }]
-set_max_delay 677.6 -ignore_clock_latency -from [get_clocks clk_fabric] -to $into_main
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fabric] -to $into_main
 set_false_path -hold -from [get_clocks clk_fabric] -to $into_main
 
 # The same bound on the way into clk_fabric
@@ -101,5 +101,5 @@ set into_fabric [get_cells {
   u_outbound_fifo.u_write_to_read.stage[0]*
   u_outbound_fifo.read_data[*
 }]
-set_max_delay 677.6 -ignore_clock_latency -from [get_clocks clk_main] -to $into_fabric
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_main] -to $into_fabric
 set_false_path -hold -from [get_clocks clk_main] -to $into_fabric

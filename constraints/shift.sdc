@@ -1,6 +1,8 @@
 # Kazbek-ED scan shift mode, both clocks at 200 MHz
 set main_period 5000.0
 set fabric_period 5000.0
+# reset and crossing paths: one clk_main period of the functional mode
+set crossing_bound 677.6
 set test_value 1
 
 # port budgets, from the mean clock arrival

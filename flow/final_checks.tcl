@@ -85,7 +85,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   } $command]
 }
 foreach mode {func shift} {
-  set mode_sdc [file join $repo_dir constraints $mode.sdc]
+  set mode_sdc [file join $constraints_dir $mode.sdc]
   read_sdc $mode_sdc
   if {$fault eq "sdc"} {
     set_false_path -to [get_cells no_such_register*]

@@ -11,7 +11,10 @@ proc flow_env {name default} {
 set flow_dir [file dirname [file normalize [info script]]]
 set repo_dir [file dirname $flow_dir]
 set platform_dir [flow_env PLATFORM_DIR [file join [flow_env FLOW_HOME /opt/orfs/flow] platforms asap7]]
-set sdc_file [flow_env SDC_FILE [file join $repo_dir constraints func.sdc]]
+# Each speed grade has its own mode constraints (FLOW_CONSTRAINTS names their folder) and may have settings of
+# its own (FLOW_GRADE names that file, which is read last); the released grade uses neither.
+set constraints_dir [flow_env FLOW_CONSTRAINTS [file join $repo_dir constraints]]
+set sdc_file [flow_env SDC_FILE [file join $constraints_dir func.sdc]]
 set hook_dir [file join $repo_dir tools hooks]
 set thread_count [flow_env FLOW_THREADS 4]
 
@@ -136,3 +139,9 @@ set route_hold_floor -5.0
 # finish
 # The rows mix three threshold flavours, each with fill of its own.
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# the speed grade's own settings
+set grade_settings [flow_env FLOW_GRADE ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}

@@ -24,7 +24,7 @@ read_spef $::env(VIEW_SPEF)
 
 # the mode's own constraints behind the tree
 set clock_tree_built 1
-set mode_file [file join $repo_dir constraints $mode.sdc]
+set mode_file [file join $constraints_dir $mode.sdc]
 set body_file [file join $repo_dir constraints kazbek_ed.sdc]
 read_sdc $mode_file
 set_propagated_clock [all_clocks]
