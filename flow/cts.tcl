@@ -118,6 +118,9 @@ hold_constraints
 estimate_parasitics -placement
 source $flow_dir/clock_balance.tcl
 source $flow_dir/lane_clock_trim.tcl
+foreach step $clock_steps {
+  source $step
+}
 report_clock_skew -scenes $lib_corner
 report_clock_skew -scenes $hold_corner
 report_clock_latency -scenes $lib_corner

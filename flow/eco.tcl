@@ -69,6 +69,9 @@ foreach corner $stage_corners {
   report_checks -path_delay min -scenes $corner -format slack_only
 }
 detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -verbose 1
+foreach step $eco_steps {
+  source $step
+}
 
 # fill and checks
 filler_placement $fill_masters

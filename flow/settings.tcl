@@ -123,6 +123,10 @@ set lane_trim_tolerance 2.0
 # After the balance the lanes lie within 15 ps, and a lift makes a lane 35 to 55 ps earlier, which the trim
 # then cannot take back, so only a lane a whole stage behind is lifted.
 set lane_lift_margin 20.0
+# Clock-tree steps of a speed grade's own, run after the lane trim; the grade's settings name them.
+set clock_steps {}
+# Steps of the late change of a speed grade's own, run after its detailed routing
+set eco_steps {}
 
 # repair behind the tree
 set setup_margin 10.0
