@@ -86,6 +86,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+.PHONY: signoff-grade handoff-grade handoff-grade-fail
 .PHONY: all synth equiv floorplan pdn scan_swap place cts route finish gds picture clock-report bench model \
   signoff-early signoff-function signoff-timing signoff-layout check-floorplan signoff ci clean versions FORCE
 
@@ -469,6 +470,8 @@ readme-picture: $(FINAL_LAYOUT) scripts/layout_picture.tcl
 # report does not exceed (scripts/open_targets.py prints it as OPEN). An unlisted miss, a worse figure, a
 # row that nothing fails, or a report without its summary line fails.
 CLOCK_LOGS := $(FLOW_DIR)/clocks_func.log $(FLOW_DIR)/clocks_shift.log
+# the 112 Gb/s grade's open clock targets are the pending rows clock-report-112g:...
+OPEN_PREFIX := $(if $(filter 112,$(GRADE)),--prefix clock-report-112g)
 
 $(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl scripts/open_targets.py scripts/clock_leaves.py \
   signoff/pending $(CONSTRAINTS) Makefile
@@ -482,7 +485,7 @@ $(FLOW_DIR)/clocks.txt: $(FINAL_LAYOUT) scripts/clock_report.tcl scripts/open_ta
 	done
 	python3 scripts/clock_leaves.py $(FLOW_DIR)/clock_arrivals_func.txt clk_main SS > $(FLOW_DIR)/clock_leaves.txt
 	cat $(FLOW_DIR)/clock_leaves.txt
-	python3 scripts/open_targets.py signoff/pending $(CLOCK_LOGS) | tee $(FLOW_DIR)/clocks_open.txt; \
+	python3 scripts/open_targets.py $(OPEN_PREFIX) signoff/pending $(CLOCK_LOGS) | tee $(FLOW_DIR)/clocks_open.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 	cat $(FLOW_DIR)/clocks_func.txt $(FLOW_DIR)/clocks_shift.txt $(FLOW_DIR)/clock_leaves.txt \
 	  $(FLOW_DIR)/clocks_open.txt > $@
@@ -500,16 +503,23 @@ signoff-early: $(EARLY_LAYOUT)
 # record check compares later runs with. A whole run took up to 36 GB at 4 jobs.
 SIGNOFF_FLAGS ?=
 WHOLE_JOBS ?= 4
-SIGNOFF_STEPS := signoff-base check-floorplan check-targets check-targets-fail final-checks-fail scan-flush reset-x \
+SIGNOFF_STEPS_106 := signoff-base check-floorplan check-targets check-targets-fail final-checks-fail scan-flush reset-x \
   snapshot-reset bench-periods bench-periods-fail equiv-final equiv-gating equiv-gating-fail fill-trace fill-trace-fail eco-grid \
   signoff-eco handoff-check
+# The 112 Gb/s grade runs the checks of its own netlists and layouts. The RTL checks (snapshot-reset, bench-periods,
+# equiv-gating, fill-trace) and the demonstrations that a check fails on a faulty input are the released grade's:
+# they run the same sources and scripts.
+SIGNOFF_STEPS_112 := signoff-base check-floorplan check-targets scan-flush reset-x equiv-final eco-grid signoff-eco \
+  handoff-check
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_$(GRADE))
 
 # Each whole run ends with its worst paths: five setup paths at SS in func and five hold paths at FF each mode.
 signoff-base: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(FLOW_DIR)/finish.gds
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR) -j $(WHOLE_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	  python3 scripts/signoff_paths.py build/signoff/$(CONFIG_NAME) --text || status=1; exit $$status
 
-signoff:
+# one grade's steps
+signoff-grade:
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
@@ -517,6 +527,26 @@ signoff:
 	  echo "signoff $$step: $$result in $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Both grades side by side, each line marked with its grade, then the 112 Gb/s grade's views against the
+# released grade's. GRADES_JOBS sign-off jobs run in each grade's whole runs.
+GRADES := 106 112
+GRADES_JOBS ?= 2
+
+signoff:
+	@mkdir -p build
+	@for grade in $(GRADES); do \
+	  { $(MAKE) --no-print-directory GRADE=$$grade WHOLE_JOBS=$(GRADES_JOBS) signoff-grade; \
+	    echo $$? > build/signoff_status_$$grade; } 2>&1 | sed -u "s/^/$$grade | /" & \
+	done; wait
+	@status=0; for grade in $(GRADES); do \
+	  if test "$$(cat build/signoff_status_$$grade 2>/dev/null)" = 0; then echo "grade $$grade: passed"; \
+	  else echo "grade $$grade: failed"; status=1; fi; \
+	done; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory GRADE=112 handoff-grade; then echo "signoff handoff-grade: passed in $$(($$(date +%s) - start)) s"; \
+	else echo "signoff handoff-grade: failed in $$(($$(date +%s) - start)) s"; status=1; fi; \
+	test $$status -eq 0
 
 # timing and layout checks of the routed design, each in a folder of its own
 signoff-timing: $(FINAL_LAYOUT)
@@ -590,6 +620,34 @@ check-targets-fail: $(EARLY_LAYOUT) $(FLOW_DIR)/cts.def clock-report
 	  echo "routed layout: a stale open item passed"; failed=$$((failed + 1)); \
 	else echo "routed layout: $$(grep -c 'stale row)' $(BAD_DIR)/open_stale.txt) stale open item failed as it must"; fi; \
 	test $$failed -eq 0
+
+# The path classes that bind the 112 Gb/s grade (the fit divider, the link error counters, the SRAM clock-gate
+# enables, the PRBS and bin-add loops, the late change's admission test and sum_flag), read by the layout
+# flow's timer on each revision's routed database and, once their whole sign-off runs exist, by the sign-off's
+# own netlist, parasitics and constraints
+PATHS_DIR := $(BUILD)/paths
+path_signoff_base := build/signoff/$(CONFIG_NAME)/timing/func/SS
+path_signoff_eco := $(ECO_DIR)/signoff/timing/func/SS
+
+path-classes: $(FLOW_DIR)/finish.odb $(ECO_LAYOUT_DIR)/eco.odb scripts/path_classes.tcl
+	@mkdir -p $(PATHS_DIR)
+	@for revision in base eco; do \
+	  if test $$revision = base; then layout=$(FLOW_DIR)/finish; else layout=$(ECO_LAYOUT_DIR)/eco; fi; \
+	  PATHS_FROM=flow FLOW_IN=$$layout.odb PATHS_SPEF=$$layout.spef \
+	    $(call run_layout_script,scripts/path_classes.tcl,$(PATHS_DIR)/$${revision}_flow.log) \
+	    || { grep FAIL $(PATHS_DIR)/$${revision}_flow.log; exit 1; }; \
+	  grep '^PATH' $(PATHS_DIR)/$${revision}_flow.log | sed "s/^PATH/$$revision flow:/"; \
+	done
+	@for revision in base eco; do \
+	  if test $$revision = base; then folder=$(path_signoff_base); else folder=$(path_signoff_eco); fi; \
+	  test -e $$folder/sta.tcl || { echo "$$revision sign-off: no whole run in $$folder"; continue; }; \
+	  PATHS_FROM=signoff PATHS_SIGNOFF=$$folder openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    scripts/path_classes.tcl > $(PATHS_DIR)/$${revision}_signoff.log 2>&1 \
+	    || { grep FAIL $(PATHS_DIR)/$${revision}_signoff.log; exit 1; }; \
+	  grep '^PATH' $(PATHS_DIR)/$${revision}_signoff.log | sed "s/^PATH/$$revision sign-off:/"; \
+	done
+
+.PHONY: path-classes
 
 # each final check of the layout flow once with a fault of its kind, on which the check must fail
 FINAL_FAULTS := sdc unrouted slack
@@ -775,6 +833,22 @@ ECO_NEIGHBOURS := $(call eco_neighbour,0,u_stop.clear_counters$$_DFF_P_) \
   $(call eco_neighbour,5,u_stop.select_kind[2]$$_DFF_P_) \
   $(call eco_neighbour,6,u_front.u_counters.eye_bits[29]$$_DFF_P_) \
   $(call eco_neighbour,7,u_stop.response_out[20]$$_DFF_P_)
+
+# The 112 Gb/s grade's tree is its own, so are the neighbours: each shares the leaf that the router hangs the
+# lane's new register on, and so does the register behind it. Behind the released grade's neighbour, lane 0's
+# register hung on the net above its read gate and the hop to the next register kept 1.4 ps of hold at FF;
+# behind a register of another leaf it hung on a third leaf, so the neighbour is now a register of that leaf.
+# Found on the grade's routed layout (runs/grade_112g.rst).
+ifeq ($(GRADE),112)
+ECO_NEIGHBOURS := $(call eco_neighbour,0,u_sequencer.count[2]$$_DFFE_PP_) \
+  $(call eco_neighbour,1,u_stop.fill[1]$$_DFF_P_) \
+  $(call eco_neighbour,2,u_sequencer.tag_line[3][2]$$_DFF_P_) \
+  $(call eco_neighbour,3,u_stop.clear_counters$$_DFF_P_) \
+  $(call eco_neighbour,4,u_accumulator.old_count[5]$$_DFFE_PP_) \
+  $(call eco_neighbour,5,u_front.u_counters.eye_bits[17]$$_DFF_P_) \
+  $(call eco_neighbour,6,u_sequencer.tag_line[0][14]$$_DFF_P_) \
+  $(call eco_neighbour,7,u_accumulator.old_count[35]$$_DFFE_PP_)
+endif
 
 $(ECO_DIR)/target.v: $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_BASE) scripts/eco_netlist.py
 	python3 scripts/eco_netlist.py $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_BASE:.odb=.v) $@ $(ECO_NEIGHBOURS)
@@ -999,3 +1073,33 @@ handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check_ha
 	  | sed 's/^/two pins swapped: /'; test $$status -eq 1 && grep -q '^FAIL same order along x' $(HANDOFF_DIR)/base/work/swap_demo.log
 
 .PHONY: handoff handoff-check
+
+# The 112 Gb/s grade's views against the released grade's, built first if they are missing: each revision's
+# LEF equal to the released one, its SS view's clk_main minimum period within the grade's period, and its mean
+# clk_main arrivals (all registers, and the PHY registers) within ARRIVAL_TOLERANCE ps of the released ones at
+# SS, TT and FF. Then the same check on a copy of the base views with a pin moved in the LEF, a minimum period
+# of 999 ps and a mean arrival 999 ps at SS, which must fail on exactly those three.
+RELEASED_HANDOFF := build/handoff
+ARRIVAL_TOLERANCE := 5
+GRADE_PERIOD_PS = $(shell python3 -c 'print(round(1000 * $(BENCH_PERIOD), 1))')
+GRADE_BAD_DIR := $(HANDOFF_DIR)/bad
+
+handoff-grade: $(HANDOFF_VIEWS) scripts/check_grade_handoff.py
+	@test $(GRADE) != 106 || { echo "handoff-grade compares another grade with the released one: GRADE=112"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=106 handoff
+	python3 scripts/check_grade_handoff.py $(RELEASED_HANDOFF) $(HANDOFF_DIR) $(GRADE_PERIOD_PS) $(ARRIVAL_TOLERANCE) \
+	  $(HANDOFF_REVISIONS) | tee $(HANDOFF_DIR)/grade_check.txt; test $${PIPESTATUS[0]} -eq 0
+	@rm -rf $(GRADE_BAD_DIR) && mkdir -p $(GRADE_BAD_DIR)/base
+	@sed '0,/RECT /s/RECT \([0-9.]*\) /RECT 1\1 /' $(HANDOFF_DIR)/base/kazbek_ed.lef > $(GRADE_BAD_DIR)/base/kazbek_ed.lef
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  open(sys.argv[2], "w").write(re.sub(r"(minimum_period;\s*(?:rise|fall)_constraint\(scalar\) \{\s*values\(\")[0-9.]+", r"\g<1>999.0", text))' \
+	  $(HANDOFF_DIR)/base/kazbek_ed_SS.lib $(GRADE_BAD_DIR)/base/kazbek_ed_SS.lib
+	@sed 's/^# clk_main mean arrival: SS [0-9.]*,/# clk_main mean arrival: SS 999.0,/' $(HANDOFF_DIR)/base/kazbek_ed_func.sdc \
+	  > $(GRADE_BAD_DIR)/base/kazbek_ed_func.sdc
+	@if python3 scripts/check_grade_handoff.py $(RELEASED_HANDOFF) $(GRADE_BAD_DIR) $(GRADE_PERIOD_PS) $(ARRIVAL_TOLERANCE) base \
+	  > $(GRADE_BAD_DIR)/check.txt; then echo "handoff-grade: the faulty views passed"; exit 1; fi
+	@grep '^FAIL' $(GRADE_BAD_DIR)/check.txt | sed 's/^/faulty views: /'
+	@test "$$(grep '^FAIL' $(GRADE_BAD_DIR)/check.txt | cut -d: -f1 | tr '\n' ,)" = \
+	  "FAIL base LEF equals the released one,FAIL base SS minimum period,FAIL base mean arrival SS," \
+	  || { echo "handoff-grade: the faulty views must fail on exactly the LEF, the period and the SS arrival"; exit 1; }
+

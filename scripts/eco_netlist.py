@@ -51,7 +51,7 @@ def scan_order(cells):
             cell, pins = cells[name]
             if cell.startswith("SDFH"):
                 break
-            if cell.startswith("INV"):
+            if cell.startswith(("INV", "CKINV")):
                 inverted = not inverted
             elif not cell.startswith(("BUF", "HB")):
                 sys.exit(f"scan path through {name} ({cell})")

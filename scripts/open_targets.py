@@ -8,9 +8,10 @@ covers the rest), and when its figure is no worse than the row's figure at that 
 reason gives first as 'F ps at CORNER'; it is printed as OPEN with the row. Every other failure fails here
 (unlisted, or worse than listed), as does a
 clock-report row that no failure of the logs matches (a stale row), a log without its summary line, or a
-summary that disagrees with the lines counted.
+summary that disagrees with the lines counted. A speed grade other than the released one keeps rows of its
+own, clock-report-GRADE:..., and names its prefix with --prefix.
 
-    open_targets.py PENDING LOG...
+    open_targets.py [--prefix clock-report-GRADE] PENDING LOG...
 
 Exit 0 when every failure is listed; 1 when one is not or a row is stale; 2 when a file cannot be read.
 """
@@ -26,7 +27,7 @@ MEASURED_FIGURE = re.compile(r"(\d+(?:\.\d+)?) ps\b")
 ROUNDING_PS = 0.05
 
 
-def read_rows(path):
+def read_rows(path, prefix):
     """The pending list's clock-report rows: (id as a tuple of fields, reason)."""
     rows = []
     with open(path) as file:
@@ -35,7 +36,7 @@ def read_rows(path):
                 continue
             name, _, reason = line.strip().partition(" ")
             fields = tuple(name.split(":"))
-            if fields[0] == PREFIX:
+            if fields[0] == prefix:
                 rows.append((fields, reason.strip()))
     return rows
 
@@ -53,11 +54,15 @@ def item_of(label):
 
 
 def main(argv):
+    prefix = PREFIX
+    if len(argv) > 2 and argv[1] == "--prefix":
+        prefix = argv[2]
+        argv = argv[:1] + argv[3:]
     if len(argv) < 3:
         print(__doc__.strip().splitlines()[-3])
         return 2
     try:
-        rows = read_rows(argv[1])
+        rows = read_rows(argv[1], prefix)
         logs = []
         for path in argv[2:]:
             with open(path) as file:
@@ -86,7 +91,7 @@ def main(argv):
                 continue
             item = item_of(label)
             listed = [(fields, reason) for fields, reason in rows
-                      if item and (PREFIX,) + item[:len(fields) - 1] == fields]
+                      if item and (prefix,) + item[:len(fields) - 1] == fields]
             if listed:
                 fields, reason = listed[0]
                 figures = {}

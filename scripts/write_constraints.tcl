@@ -41,6 +41,61 @@ foreach clock {clk_main clk_fabric} {
   utl::report "$clock: reference pin [get_full_name $pin], mean arrival [join $means ", "] ps"
 }
 
+# The registers on the paths of the PHY ports, found through the cells between them and the ports; clock
+# gates and macros end a search. The top times the PHY interface against their clock arrival.
+proc phy_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^phy_} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets item]
+    lassign $item net forward
+    foreach iterm [$net getITerms] {
+      if {!($forward ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        dict set found [string map {\\ {}} [$inst getName]] 1
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]] && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
+            lappend nets [list [$other getNet] $forward]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set phy [phy_registers]
+set sinks [::clock_arrival::sinks clk_main]
+set phy_means {}
+foreach corner $corners {
+  set total 0.0
+  set count 0
+  dict for {pin time} [dict get $sinks $corner] {
+    if {[dict exists $phy [string map {\\ {}} [get_full_name [$pin instance]]]]} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count == 0 || $count != [dict size $phy]} {
+    utl::error FLW 90 "$count of [dict size $phy] PHY registers have a clk_main arrival at $corner"
+  }
+  lappend phy_means "$corner [format %.1f [expr {$total / $count}]]"
+}
+set phy_line "clk_main mean arrival at the [dict size $phy] PHY registers: [join $phy_means ", "] ps"
+utl::report $phy_line
+
 proc read_lines {name} {
   set file [open $name]
   set lines [split [string trimright [read $file] \n] \n]
@@ -85,6 +140,9 @@ foreach line $body {
   if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
     lassign [dict get $references $clock] pin means
     puts $out "# $clock mean arrival: $means ps"
+    if {$clock eq "clk_main"} {
+      puts $out "# $phy_line"
+    }
     puts $out "set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
     continue
   }
