@@ -460,9 +460,11 @@ $(FLOW_DIR)/finish.png: $(FINAL_LAYOUT) scripts/layout_picture.tcl
 picture: $(FLOW_DIR)/finish.png
 
 # the README's picture, committed: make readme-picture after a layout run that the README's figures come from
+README_PICTURE := doc/images/layout$(if $(filter 112,$(GRADE)),_112g).png
+
 readme-picture: $(FINAL_LAYOUT) scripts/layout_picture.tcl
 	@mkdir -p doc/images
-	LAYOUT_DEF=$(FINAL_LAYOUT) LAYOUT_PICTURE=doc/images/layout.png LAYOUT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(FINAL_LAYOUT) LAYOUT_PICTURE=$(README_PICTURE) LAYOUT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
 
 # clock figures of both modes at every corner, held to the limits above. A target that misses passes only as
@@ -533,8 +535,16 @@ signoff-grade:
 GRADES := 106 112
 GRADES_JOBS ?= 2
 
-signoff:
+# The 112 Gb/s grade's frozen check reads the released grade's routed layout, so both layouts are built first.
+layouts:
 	@mkdir -p build
+	@for grade in $(GRADES); do \
+	  { $(MAKE) --no-print-directory GRADE=$$grade gds; echo $$? > build/layout_status_$$grade; } 2>&1 \
+	    | sed -u "s/^/$$grade | /" & \
+	done; wait
+	@for grade in $(GRADES); do test "$$(cat build/layout_status_$$grade)" = 0 || echo "grade $$grade: layout failed"; done
+
+signoff: layouts
 	@for grade in $(GRADES); do \
 	  { $(MAKE) --no-print-directory GRADE=$$grade WHOLE_JOBS=$(GRADES_JOBS) signoff-grade; \
 	    echo $$? > build/signoff_status_$$grade; } 2>&1 | sed -u "s/^/$$grade | /" & \
@@ -559,7 +569,8 @@ signoff-layout: $(FINAL_LAYOUT)
 # The constraint checks (constrained, sdc, exceptions) take over half an hour on the routed design, so CI
 # takes them from the early run, and the layout flow's final checks fail on unconstrained endpoints and on
 # constraints that name nothing. make signoff runs them all.
-SIGNOFF_ROUTED := placement,macros,grid,routing,slack
+comma := ,
+SIGNOFF_ROUTED := placement,macros,grid,routing,slack$(if $(filter 112,$(GRADE)),$(comma)frozen)
 
 signoff-routed: $(FINAL_LAYOUT)
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR) --only $(SIGNOFF_ROUTED) --out $(BUILD)/signoff/routed
@@ -665,10 +676,13 @@ final-checks-fail: $(FINAL_LAYOUT)
 .PHONY: check-targets check-targets-fail final-checks-fail
 
 # CI: every step runs even after one fails; a step that needs a failed one fails too
-CI_STEPS := model equiv gds signoff-early check-floorplan equiv-final bench bench-periods bench-periods-fail fill-trace \
+CI_STEPS_106 := model equiv gds signoff-early check-floorplan equiv-final bench bench-periods bench-periods-fail fill-trace \
   snapshot-reset signoff-function signoff-routed
+# the 112 Gb/s grade: its netlists, layout and bench at its period; the RTL checks are the released grade's
+CI_STEPS_112 := equiv gds check-floorplan equiv-final bench signoff-routed
+CI_STEPS := $(CI_STEPS_$(GRADE))
 
-ci:
+ci-grade:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
@@ -676,6 +690,19 @@ ci:
 	  echo "ci $$step: $$result in $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# both grades side by side, each line marked with its grade
+ci: layouts
+	@for grade in $(GRADES); do \
+	  { $(MAKE) --no-print-directory GRADE=$$grade ci-grade; echo $$? > build/ci_status_$$grade; } 2>&1 \
+	    | sed -u "s/^/$$grade | /" & \
+	done; wait
+	@status=0; for grade in $(GRADES); do \
+	  if test "$$(cat build/ci_status_$$grade 2>/dev/null)" = 0; then echo "grade $$grade: passed"; \
+	  else echo "grade $$grade: failed"; status=1; fi; \
+	done; test $$status -eq 0
+
+.PHONY: ci-grade layouts
 
 versions:
 	@$(TOOL_VERSIONS)
