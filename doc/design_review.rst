@@ -238,3 +238,53 @@ their plusargs (``+test=NAME``).
      - The part is SRAM clock pins and leakage, 5.2 mW after gating.
      - The whole sign-off's power figures of both revisions, split by
        part (``scripts/power_split.py``); ``runs/power_recovery.rst``
+   * - R18
+     - The 112 Gb/s grade's table left out the late change's own paths:
+       the fit engine's admission test (``response_data`` to
+       ``stage_admitted``) and the carry into ``sum_flag``, which lose 35
+       ps each at 642.8 ps. Once the grade's base is frozen, only the
+       change's own cells can change.
+     - blocks sign-off of the grade's late change
+     - The change is tried on the grade's routed base before that base is
+       signed off, with both paths reported at SS; the change's own cells
+       on paths with under 25 ps of setup slack take SLVT after its
+       routing, and its scan neighbours follow the grade's own tree.
+     - ``make GRADE=112 path-classes`` (both paths by the flow and by
+       sign-off, base and late change); the whole sign-off of
+       ``kazbek_ed_112g_eco``; ``runs/grade_112g.rst``
+   * - R19
+     - The grade's deficit was read from sign-off alone, which reads 7 ps
+       more slack than the flow's final checks on the same layout; a view
+       whose minimum period exceeds 642.8 ps would be rejected by the top.
+     - wrong basis for closure
+     - The grade is closed when sign-off, the flow's final checks and the
+       SS view's minimum period all meet 642.8 ps.
+     - The run record with all three figures; ``make GRADE=112
+       handoff-grade`` holds the SS views' minimum period to 642.8 ps,
+       with a faulty copy that must fail; ``runs/grade_112g.rst``
+   * - R20
+     - The grade's drop-in was never checked against its own layout: a
+       rebuilt tree moves the mean ``clk_main`` arrival at the PHY
+       registers, and the top's PHY inputs have a minimum input delay of
+       zero.
+     - wrong hand-off
+     - The grade writes its own views. Its LEF must equal the released one,
+       and the mean arrivals of all registers and of the PHY registers
+       must lie within 5 ps of the released ones at SS, TT and FF.
+     - ``make GRADE=112 handoff-grade`` (LEF, minimum period, both means
+       at each corner, and a faulty copy that must fail on exactly the
+       LEF, the period and the SS mean); ``doc/integration.rst``
+   * - R21
+     - A change made for the grade would reopen the released grade:
+       changed shared settings or RTL re-synthesize ``kazbek_ed``, so the
+       late change's list of removed gates and the recorded rows no longer
+       match.
+     - breaks the released build
+     - The grade's constraints, settings and steps live in files of their
+       own (``constraints/g112``, ``flow/g112``); the shared stage scripts
+       only run step lists that are empty for the released grade. The RTL
+       is unchanged.
+     - The released configurations' netlists and layouts rebuilt byte for
+       byte equal to release 1.2's (``runs/grade_112g.rst``, Released
+       grade unchanged); their whole runs in ``make signoff`` with the
+       record check
