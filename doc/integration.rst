@@ -34,6 +34,11 @@ register bit and in the bin format:
      - 8 more (``u_stop.overflow`` of each lane), each on its lane's
        existing clock leaf and scan chain, behind ``read_data[7]``
 
+Both revisions also ship in the 112 Gb/s speed grade (``clk_main`` at
+642.8 ps), a drop-in with the same outline, pins and abstract; the figures
+below are those of the released grade (``clk_main`` at 677.6 ps) unless
+named, and the last section gives the 112 Gb/s grade's.
+
 ``eco/README.rst`` gives the change in full. ``make handoff`` writes the
 views below for each revision into ``build/handoff/base`` and
 ``build/handoff/eco``, and the PHY black box into ``build/handoff``.
@@ -344,3 +349,79 @@ description with one length changed and one with two outputs swapped must
 fail this comparison, and layouts with a chain broken, forked, swapped
 with another or cut from its input must stop the walk
 (``make scan-chains-check-fail``).
+
+The 112 Gb/s speed grade
+------------------------
+
+The 112 Gb/s grade runs ``clk_main`` at 642.8 ps (72 bits at 112 Gb/s,
+rounded down) and is a drop-in for the released block: the same RTL, both
+revisions, the same outline, pins, pin order and LEF abstract, laid out
+again by the flow at the grade's period with the grade's constraints
+(``constraints/g112``, whose PHY and packet budgets are the released ones
+in ps) and its own layout steps (``flow/g112``). ``make GRADE=112
+handoff`` writes its views into ``build/g112/handoff/base`` and
+``build/g112/handoff/eco`` in the same form as the released grade's, and
+``make GRADE=112 handoff-check`` reads them back as above. ``make
+GRADE=112 handoff-grade`` then holds them to the released views: each
+revision's LEF equal line for line, the SS view's ``clk_main`` minimum
+period within 642.8 ps, and the mean ``clk_main`` arrival of all registers
+and of the 1,264 PHY registers within 5 ps of the released grade's at SS,
+TT and FF. A copy of the base views with a pin moved, a minimum period of
+999 ps and a mean arrival 999 ps at SS must fail that check on exactly
+those three.
+
+.. list-table:: The 112 Gb/s grade's views (ps, sharp input edge; commit 4fcdc6a)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_main`` insertion, base
+     - 239 to 348
+     - 182 to 265
+     - 151 to 223
+   * - ``clk_main`` minimum period, base
+     - 607.5
+     - 434.5
+     - 358.9
+   * - ``clk_main`` minimum period, late change
+     - 615.3
+     - 437.5
+     - 358.9
+   * - ``clk_fabric`` insertion, both
+     - 194 to 215
+     - 150 to 167
+     - 125 to 140
+   * - ``clk_fabric`` minimum period, both
+     - 785.9
+     - 555.8
+     - 430.6
+   * - ``clk_main`` mean arrival, all registers (released grade)
+     - 347.4 (347.4)
+     - 262.7 (263.0)
+     - 215.4, late change 215.5 (215.5)
+   * - ``clk_main`` mean arrival, PHY registers (released grade)
+     - 351.2, late change 351.3 (348.1)
+     - 266.2 (263.9)
+     - 218.9 (216.8)
+   * - ``clk_fabric`` mean arrival (released grade)
+     - 230.8 (222.0)
+     - 174.6 (167.9)
+     - 142.6 (137.6)
+
+The delivered constraints of the grade name their own reference pins and
+means, which lie within 0.3 ps of the released ones on ``clk_main``, so a
+top that applies the grade's SDC keeps its PHY budgets. The PHY registers
+themselves arrive 2.1 to 3.2 ps later than in the released grade, within
+the 5 ps that the drop-in allows: a top that times its PHY paths with the
+released views and has less than 3.2 ps of hold margin left at the PHY
+inputs (minimum input delay zero) must time them again with the grade's
+views, and one with less than 3.2 ps of setup margin at the PHY outputs
+likewise. ``clk_fabric`` arrives 8.8, 6.7 and 5.0 ps later at SS, TT and
+FF than in the released grade; the packet ports' budgets count from its
+own mean, as the delivered SDC gives it, and the top must time the packet
+interface with the grade's views. The late change puts its eight flops on
+chains 1, 3, 6, 9, 10, 13 and 15 of its own layout (chain 6 takes two),
+whose descriptions give the lengths: 1,027 to 1,933 flops in both
+revisions.
