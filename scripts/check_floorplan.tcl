@@ -281,7 +281,7 @@ proc clock_port {net} {
       if {[string match ICG* $master]} {
         return [clock_port [[$driver findITerm CLK] getNet]]
       }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         return [clock_port [[$driver findITerm A] getNet]]
       }
     }
@@ -295,7 +295,7 @@ proc buffered_nets {net} {
   for {set i 0} {$i < [llength $nets]} {incr i} {
     foreach iterm [[lindex $nets $i] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && $output ni $nets} {
           lappend nets $output
