@@ -632,34 +632,6 @@ check-targets-fail: $(EARLY_LAYOUT) $(FLOW_DIR)/cts.def clock-report
 	else echo "routed layout: $$(grep -c 'stale row)' $(BAD_DIR)/open_stale.txt) stale open item failed as it must"; fi; \
 	test $$failed -eq 0
 
-# The path classes that bind the 112 Gb/s grade (the fit divider, the link error counters, the SRAM clock-gate
-# enables, the PRBS and bin-add loops, the late change's admission test and sum_flag), read by the layout
-# flow's timer on each revision's routed database and, once their whole sign-off runs exist, by the sign-off's
-# own netlist, parasitics and constraints
-PATHS_DIR := $(BUILD)/paths
-path_signoff_base := build/signoff/$(CONFIG_NAME)/timing/func/SS
-path_signoff_eco := $(ECO_DIR)/signoff/timing/func/SS
-
-path-classes: $(FLOW_DIR)/finish.odb $(ECO_LAYOUT_DIR)/eco.odb scripts/path_classes.tcl
-	@mkdir -p $(PATHS_DIR)
-	@for revision in base eco; do \
-	  if test $$revision = base; then layout=$(FLOW_DIR)/finish; else layout=$(ECO_LAYOUT_DIR)/eco; fi; \
-	  PATHS_FROM=flow FLOW_IN=$$layout.odb PATHS_SPEF=$$layout.spef \
-	    $(call run_layout_script,scripts/path_classes.tcl,$(PATHS_DIR)/$${revision}_flow.log) \
-	    || { grep FAIL $(PATHS_DIR)/$${revision}_flow.log; exit 1; }; \
-	  grep '^PATH' $(PATHS_DIR)/$${revision}_flow.log | sed "s/^PATH/$$revision flow:/"; \
-	done
-	@for revision in base eco; do \
-	  if test $$revision = base; then folder=$(path_signoff_base); else folder=$(path_signoff_eco); fi; \
-	  test -e $$folder/sta.tcl || { echo "$$revision sign-off: no whole run in $$folder"; continue; }; \
-	  PATHS_FROM=signoff PATHS_SIGNOFF=$$folder openroad -no_init -no_splash -exit -threads $(THREADS) \
-	    scripts/path_classes.tcl > $(PATHS_DIR)/$${revision}_signoff.log 2>&1 \
-	    || { grep FAIL $(PATHS_DIR)/$${revision}_signoff.log; exit 1; }; \
-	  grep '^PATH' $(PATHS_DIR)/$${revision}_signoff.log | sed "s/^PATH/$$revision sign-off:/"; \
-	done
-
-.PHONY: path-classes
-
 # each final check of the layout flow once with a fault of its kind, on which the check must fail
 FINAL_FAULTS := sdc unrouted slack
 final-checks-fail: $(FINAL_LAYOUT)
@@ -922,6 +894,34 @@ signoff-eco: $(ECO_LAYOUT_DIR)/eco.gds $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_DIR)/d
 	  python3 scripts/signoff_paths.py $(ECO_DIR)/signoff --text || status=1; exit $$status
 
 .PHONY: eco-rtl eco eco-frozen eco-grid signoff-eco signoff-base
+
+# The path classes that bind the 112 Gb/s grade (the fit divider, the link error counters, the SRAM clock-gate
+# enables, the PRBS and bin-add loops, the late change's admission test and sum_flag), read by the layout
+# flow's timer on each revision's routed database and, once their whole sign-off runs exist, by the sign-off's
+# own netlist, parasitics and constraints
+PATHS_DIR := $(BUILD)/paths
+path_signoff_base := build/signoff/$(CONFIG_NAME)/timing/func/SS
+path_signoff_eco := $(ECO_DIR)/signoff/timing/func/SS
+
+path-classes: $(FLOW_DIR)/finish.odb $(ECO_LAYOUT_DIR)/eco.odb scripts/path_classes.tcl
+	@mkdir -p $(PATHS_DIR)
+	@for revision in base eco; do \
+	  if test $$revision = base; then layout=$(FLOW_DIR)/finish; else layout=$(ECO_LAYOUT_DIR)/eco; fi; \
+	  PATHS_FROM=flow FLOW_IN=$$layout.odb PATHS_SPEF=$$layout.spef \
+	    $(call run_layout_script,scripts/path_classes.tcl,$(PATHS_DIR)/$${revision}_flow.log) \
+	    || { grep FAIL $(PATHS_DIR)/$${revision}_flow.log; exit 1; }; \
+	  grep '^PATH' $(PATHS_DIR)/$${revision}_flow.log | sed "s/^PATH/$$revision flow:/"; \
+	done
+	@for revision in base eco; do \
+	  if test $$revision = base; then folder=$(path_signoff_base); else folder=$(path_signoff_eco); fi; \
+	  test -e $$folder/sta.tcl || { echo "$$revision sign-off: no whole run in $$folder"; continue; }; \
+	  PATHS_FROM=signoff PATHS_SIGNOFF=$$folder openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    scripts/path_classes.tcl > $(PATHS_DIR)/$${revision}_signoff.log 2>&1 \
+	    || { grep FAIL $(PATHS_DIR)/$${revision}_signoff.log; exit 1; }; \
+	  grep '^PATH' $(PATHS_DIR)/$${revision}_signoff.log | sed "s/^PATH/$$revision sign-off:/"; \
+	done
+
+.PHONY: path-classes
 
 # hand-off views of both revisions for chip integration, each in build/handoff/REVISION: the routed database
 # (.odb and .def), GDS, abstract LEF, netlist, Liberty and SPEF at each corner, the constraints of both modes and
