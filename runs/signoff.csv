@@ -14,6 +14,21 @@ kazbek_ed,setup_slack_ns,0.027003
 kazbek_ed,synth_cells,80380
 kazbek_ed,timed_endpoints,93884
 kazbek_ed,wire_length_um,569604
+kazbek_ed_112g,bench_bin_update_cycles,8
+kazbek_ed_112g,bench_compared_pct,100
+kazbek_ed_112g,cell_area_um2,15498.4
+kazbek_ed_112g,core_area_um2,43133.5
+kazbek_ed_112g,die_area_um2,43133.5
+kazbek_ed_112g,excepted_endpoints,624
+kazbek_ed_112g,exceptions,8
+kazbek_ed_112g,hold_slack_ns,0.009188
+kazbek_ed_112g,max_delays_ns,0.6428
+kazbek_ed_112g,period_ns,0.6428
+kazbek_ed_112g,power_mw,127.777
+kazbek_ed_112g,setup_slack_ns,0.048168
+kazbek_ed_112g,synth_cells,80161
+kazbek_ed_112g,timed_endpoints,93884
+kazbek_ed_112g,wire_length_um,575522
 kazbek_ed_eco,bench_bin_update_cycles,8
 kazbek_ed_eco,bench_compared_pct,100
 kazbek_ed_eco,cell_area_um2,15466.7
