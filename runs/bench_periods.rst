@@ -128,6 +128,8 @@ Not covered
 -----------
 
 * Timing is signed off at the nominal 0.6776 ns only. The runs at 0.6429 and 0.6207 ns are RTL
-  simulations.
+  simulations. (Later the 112 Gb/s grade was signed off at 0.6428 ns, and ``make bench-periods`` takes
+  0.6428 ns in place of 0.6429 ns: 72 of 72 runs passed at 0.6776, 0.6428 and 0.6207 ns on commit
+  ``d3d04f6``, and ``bench-periods-fail`` failed on both faults; ``runs/grade_112g.rst``.)
 * The sign-off's gate-level and mutant runs use the nominal period alone.
 * ``clk_fabric`` was run at 1.25 ns only. The bench takes another period, but none was run.
