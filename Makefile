@@ -511,7 +511,10 @@ SIGNOFF_STEPS_106 := signoff-base check-floorplan check-targets check-targets-fa
 # The 112 Gb/s grade runs the checks of its own netlists and layouts. The RTL checks (snapshot-reset, bench-periods,
 # equiv-gating, fill-trace) and the demonstrations that a check fails on a faulty input are the released grade's:
 # they run the same sources and scripts.
-SIGNOFF_STEPS_112 := signoff-base check-floorplan check-targets scan-flush reset-x equiv-final eco-grid signoff-eco \
+# Its own checks come first, so that its whole runs start about a quarter of an hour after the released
+# grade's and their memory peaks do not meet: the grade's base run at four jobs took the machine to 25.5 GB,
+# with a hand-off and a clock-report run beside it, in its first quarter hour.
+SIGNOFF_STEPS_112 := check-floorplan check-targets scan-flush reset-x equiv-final signoff-base eco-grid signoff-eco \
   handoff-check
 SIGNOFF_STEPS := $(SIGNOFF_STEPS_$(GRADE))
 
@@ -533,7 +536,7 @@ signoff-grade:
 # Both grades side by side, each line marked with its grade, then the 112 Gb/s grade's views against the
 # released grade's. GRADES_JOBS sign-off jobs run in each grade's whole runs.
 GRADES := 106 112
-GRADES_JOBS ?= 2
+GRADES_JOBS ?= 3
 
 # The 112 Gb/s grade's frozen check reads the released grade's routed layout, so both layouts are built first.
 layouts:

@@ -340,6 +340,7 @@ What failed or went unchecked
   guarantee for another placement.
 * One ``make signoff`` of all four configurations from a clean checkout, which would check the released
   rows of ``runs/signoff.csv`` again and declare release 1.3, has not been run.
-* Side by side, two whole sign-off runs at two jobs each were not tried; one run of the grade's base at
-  four jobs used at most 25.5 GB (sampled every 15 s), together with the grade's hand-off and clock-report
-  runs.
+* ``make signoff`` runs the grades side by side at three sign-off jobs each, the 112 Gb/s grade's whole
+  runs starting after its own checks, about a quarter of an hour after the released grade's. Two whole runs
+  side by side were not tried; one run of the grade's base at four jobs took the machine to at most 25.5 GB
+  (sampled every 15 s), together with the grade's hand-off and clock-report runs.
