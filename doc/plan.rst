@@ -377,3 +377,34 @@ cycle. The changes are
 the SRAM clock gates and the register gates by unit of the clocking
 section. Outline, pins and pin order stay as frozen, and the late change
 is made again on the new routed base.
+
+The 112 Gb/s speed grade
+------------------------
+
+The analyzer's next product runs its lanes at 112 Gb/s PAM4 with the same
+72-bit words, so ``clk_main`` runs at 642.8 ps (72 / 112 GHz, rounded down
+as 677.65 ps was to 677.6 ps), 5.1% shorter. The grade is a drop-in: the
+same RTL in both revisions, the same outline, pins, pin order, macros and
+abstract, and the PHY and packet budgets in ps as before (383 ps from a
+PHY pin to its first register, 353 ps from the last register to a PHY
+pin). Its mean ``clk_main`` arrival at the PHY registers must stay within
+5 ps of the released grade's at SS, TT and FF, so that the top's PHY timing
+holds. The clock tree targets above apply to it unchanged; the skew limit
+is then 4.7% of the period.
+
+The grade is laid out again from the base RTL at its period, with its own
+design file, mode constraints, limits and sign-off configurations
+(``design_112g.json``, ``constraints/g112``,
+``signoff/kazbek_ed_112g.limits.toml``, ``signoff/kazbek_ed_112g.toml``
+and ``signoff/kazbek_ed_112g_eco.toml``), and with layout settings and
+steps of its own (``flow/g112``), so that the released grade builds the
+same netlists and layouts as before. Its clock tree stage adds two steps
+after the lane trim. A lane's front gate may be fed through one more
+buffer (BUFx2 to BUFx12f, or none), chosen lane by lane for the least
+scatter of the lanes' mean arrivals at SS and FF together; then the
+``clk_main`` leaf buffers more than 8 ps ahead of the median leaf at SS
+are made a size smaller while they stay ahead of it and within the slew
+aim. Its late change is made by the same ECO script on the grade's routed
+base, with scan neighbours from the grade's own tree, and the change's own
+cells on paths with under 25 ps of setup slack take the SLVT cell of the
+same function and size after routing.
