@@ -166,10 +166,10 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0
      - 30,296 base
    * - `112 Gb/s grade, closure at 642.8 ps <grade_112g.rst>`_
-     - the base laid out again at 642.8 ps as a drop-in: recorded whole sign-off of the grade's base:
-       PASS at 127.8 mW; lanes met, clock skew at SS and TT open as listed; views pass the hand-off check
-       against the released ones. Slack in this row is against 642.8 ps
-     - +48.2 base (sign-off), +35.3 base and +27.5 change (flow)
+     - the base laid out again at 642.8 ps as a drop-in: recorded whole sign-off of the grade's base and
+       late change: PASS at 127.8 mW each; lanes met, clock skew at SS and TT open as listed; views pass
+       the hand-off check against the released ones. Slack in this row is against 642.8 ps
+     - +48.2 base, +35.0 change (sign-off)
      - 0
      - +9.2 at FF (sign-off)
      - 0 (global route)

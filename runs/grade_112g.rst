@@ -51,77 +51,89 @@ table, before (the released layout at 642.8 ps) and after (the grade's final bas
      - Released base, flow
      - Grade base, sign-off
      - Grade base, flow
+     - Grade late change, sign-off
      - Grade late change, flow
    * - fit divider, ``job_numerator`` to ``shifter``
      - -7.8
      - -14.9
      - +66.2
      - +64.0
+     - +66.2
      - +64.0
    * - fit divider, ``back_state`` to ``shifter``
      - +5.1
      - -4.9
      - +119.1
      - +113.4
+     - +119.1
      - +113.3
    * - lane link error counters, 48-bit add
      - +8.1
      - +3.0
      - +49.7
      - +44.2
+     - +49.7
      - +44.2
    * - contour buffer clock-gate enables
      - +42.2
      - +34.9
      - +78.7
      - +77.9
+     - +78.2
      - +77.4
    * - other SRAM clock-gate enables (18)
      - +46.6
      - +43.5
      - +95.2
      - +92.3
+     - +94.6
      - +92.3
    * - PRBS state loop (one cycle)
      - +33.9
      - +21.5
      - +78.7
      - +71.8
+     - +78.7
      - +71.8
    * - bin add, ``old_count`` to ``sum_count`` (one cycle)
      - +24.9
      - +21.0
      - +52.2
      - +46.0
+     - +49.7
      - +41.5
    * - dwell sum loop
      - +49.5
      - +45.1
      - +83.1
      - +78.4
+     - +83.0
      - +78.2
    * - late change: admission test, ``response_data`` to ``stage_admitted``
      - +30.0 (base)
      - -5.7 (released late change)
      - +75.1 (base)
      - +62.4 (base)
+     - +56.1
      - +44.1
    * - late change: carry into ``sum_flag``
      - +159.3 (base)
      - -5.7 (released late change)
      - +206.3 (base)
      - +199.4 (base)
+     - +35.0
      - +27.5
    * - worst of all
      - -7.8
      - -14.9
      - +48.2
      - +35.3
+     - +35.0
      - +27.5
 
 Base columns come from ``make GRADE=112 path-classes`` on commit ``4fcdc6a``'s layouts (the sign-off column
 from the whole run below); the released columns from the same script on release 1.2's layouts with the
-grade's constraints. The late change's sign-off column follows its whole run. In the base the late change's
+grade's constraints; the late change's sign-off column from its whole run below. In the base the late change's
 ``sum_flag`` has no carry yet, so that row gives the base's margin at the endpoint.
 
 Causes and fixes:
@@ -324,6 +336,38 @@ and ``make GRADE=112 handoff-grade`` passed 18 of 18 against the released views:
 
 The released views were written again for this check with the PHY register line in their constraints;
 their other figures are release 1.2's. ``doc/integration.rst`` gives the grade's figures.
+
+Whole sign-off of the late change
+---------------------------------
+
+``make GRADE=112 THREADS=4 WHOLE_JOBS=4 signoff-eco SIGNOFF_FLAGS=--record`` on the late change of commit
+``4fcdc6a``'s base (its removed-gate list from commit ``b36b506``), in 89 minutes, wrote its 16 figures to
+``runs/signoff.csv``::
+
+    figures: bench_compared_pct=100 bench_bin_update_cycles=8 synth_cells=80236 die_area_um2=43133
+      core_area_um2=43133 cell_area_um2=15507 wire_length_um=5.7686e+05 power_mw=127.8 period_ns=0.6428
+      setup_slack_ns=0.035027 hold_slack_ns=0.009188 timed_endpoints=93916 exceptions=8 excepted_endpoints=624
+      max_delays_ns=0.6428 eco_cells=75
+    SIGNOFF PASS kazbek_ed_112g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` passed on all ten items against the grade's routed base (ports, pins, pin order, outline, clock
+tree, placement, V7 to M9): 75 cells added, 12 removed, 0 moved, 0 resized, 277 nets rerouted. IR drop 1.66%,
+power 127.8 mW (estimates), coverage 97.9% and 95.0%, mutants 28 of 30 and 20 of 20 in control logic (the same
+two survivors as the base). The three closure figures of the late change: sign-off +35.0 ps, the flow's
+final checks +27.5 ps, and the SS view's minimum period 615.3 ps.
+
+.. code-block:: text
+
+   Mode Corner Check Slack  Start point -> end point
+   func SS     setup  35.0  g_lane[7]...u_accumulator.old_count[20] -> g_lane[7]...u_accumulator.sum_flag
+   func SS     setup  35.1  g_lane[2]...u_accumulator.old_count[0] -> g_lane[2]...u_accumulator.sum_flag
+   func SS     setup  38.8  g_lane[3]...u_accumulator.old_count[1] -> g_lane[3]...u_accumulator.sum_flag
+   func SS     setup  39.0  u_fit_engine.compared_bits[0] -> u_fit_engine.stage_admitted[1]
+   func SS     setup  44.7  g_lane[0]...u_accumulator.old_count[4] -> g_lane[0]...u_accumulator.sum_flag
+   func FF     hold    9.2  u_outbound_fifo.g_entry[8].entry[36] -> u_outbound_fifo.g_entry[10].entry[25]
+
+The change's own paths bind, as the plan expected: the carry into ``sum_flag`` (+35.0 ps) and the admission
+test (+39.0 ps from ``compared_bits``, +56.1 ps from ``response_data``). Hold is the base's.
 
 What failed or went unchecked
 -----------------------------
