@@ -700,8 +700,15 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*) 
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	@touch $@
 
+# The reader stops once the sources are compiled, because its netlist stage takes neither the assertions
+# nor the memory models' testbench hooks.
+ECO_STANDARD_FILES = $(ECO_DIR)/cells.sv $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
 $(ECO_DIR)/bench_passed: $(ECO_SRC)/patched
 	$(file >$(ECO_DIR)/cells.sv,$(foreach drive,1 2 3 4 5,$(call CLOCK_GATE_MODEL,$(drive))))
+	@echo "patched sources in a reader that holds to IEEE 1800, log in $(ECO_DIR)/standard.log"
+	@yosys -q -l $(ECO_DIR)/standard.log -p "read_slang --ast-compilation-only --top kazbek_ed -G LANES=$(LANES) $(ECO_STANDARD_FILES)" \
+	  > /dev/null 2>&1 || { grep -E -A2 'error:' $(ECO_DIR)/standard.log; exit 1; }
 	@printf '%s\n' $(BENCH_INCLUDES:%=+incdir+$(ECO_SRC)/%) $(if $(BENCH_TIMESCALE),--timescale $(BENCH_TIMESCALE)) \
 	  $(ECO_DIR)/cells.sv $(addprefix $(ECO_SRC)/,$(RTL_FILES) $(BENCH_FILES)) > $(ECO_DIR)/files.f
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] or [""]))' \

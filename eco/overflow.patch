@@ -1,5 +1,5 @@
 diff --git a/rtl/kazbek_bin_accumulator.sv b/rtl/kazbek_bin_accumulator.sv
-index 0aede2b..96e1e79 100644
+index a16fc66..ad62259 100644
 --- a/rtl/kazbek_bin_accumulator.sv
 +++ b/rtl/kazbek_bin_accumulator.sv
 @@ -3,7 +3,8 @@
@@ -12,7 +12,7 @@ index 0aede2b..96e1e79 100644
  module kazbek_bin_accumulator
    import kazbek_pkg::*;
  (
-@@ -22,6 +23,7 @@ module kazbek_bin_accumulator
+@@ -23,6 +24,7 @@ module kazbek_bin_accumulator
    input  logic        epoch,
  
    output logic        dwell_spoiled,
@@ -20,7 +20,15 @@ index 0aede2b..96e1e79 100644
  
    // lane-bus reads
    output logic [1:0]  bank_busy,
-@@ -93,7 +95,7 @@ module kazbek_bin_accumulator
+@@ -84,6 +86,7 @@ module kazbek_bin_accumulator
+   logic read_stage;
+   logic add_stage;
+   logic write_stage;
++  logic old_flag;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -94,14 +97,13 @@ module kazbek_bin_accumulator
      end else begin
        read_stage    <= dwell_end;
        add_stage     <= read_stage && final_good;
@@ -29,7 +37,14 @@ index 0aede2b..96e1e79 100644
        dwell_spoiled <= dwell_end && !compared_next && (tag_epoch == epoch);
      end
    end
-@@ -112,9 +114,12 @@ module kazbek_bin_accumulator
+ 
+   // read register, E+7; bits 62:48 are never kept
+   logic [63:0] bank_data;
+-  logic        old_flag;
+   logic [47:0] old_count;
+ 
+   assign bank_data = bank_read_data[final_bin[0]];
+@@ -113,9 +115,12 @@ module kazbek_bin_accumulator
      end
    end
  
@@ -43,7 +58,7 @@ index 0aede2b..96e1e79 100644
  
    always_ff @(posedge clk) begin
      if (add_stage) begin
-@@ -122,8 +127,8 @@ module kazbek_bin_accumulator
+@@ -123,8 +128,8 @@ module kazbek_bin_accumulator
          sum_flag  <= 1'b0;
          sum_count <= 48'(final_sum);
        end else begin
@@ -54,7 +69,7 @@ index 0aede2b..96e1e79 100644
        end
      end
    end
-@@ -146,6 +151,7 @@ module kazbek_bin_accumulator
+@@ -147,6 +152,7 @@ module kazbek_bin_accumulator
  
    assign acc_write_data = {sum_flag, 15'b0, sum_count};
    assign bank_busy      = acc_enable;
@@ -63,10 +78,10 @@ index 0aede2b..96e1e79 100644
    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
      kazbek_ram_256x64 u_bank (
 diff --git a/rtl/kazbek_fit_engine.sv b/rtl/kazbek_fit_engine.sv
-index 557766b..ad6b079 100644
+index 82d65af..d2819de 100644
 --- a/rtl/kazbek_fit_engine.sv
 +++ b/rtl/kazbek_fit_engine.sv
-@@ -469,9 +469,10 @@ module kazbek_fit_engine
+@@ -515,9 +515,10 @@ module kazbek_fit_engine
      response_data <= response.data;
    end
  
@@ -80,7 +95,7 @@ index 557766b..ad6b079 100644
                       && {errors[COMPARED_BITS-2:0], 1'b0} < compared_bits;
  
 diff --git a/rtl/kazbek_lane.sv b/rtl/kazbek_lane.sv
-index 750d119..4e9459a 100644
+index 36d84ef..60ad667 100644
 --- a/rtl/kazbek_lane.sv
 +++ b/rtl/kazbek_lane.sv
 @@ -59,6 +59,7 @@ module kazbek_lane
@@ -91,7 +106,7 @@ index 750d119..4e9459a 100644
    logic        sweep_active;
    logic        sweep_done;
    logic [8:0]  current_bin;
-@@ -133,6 +134,7 @@ module kazbek_lane
+@@ -134,6 +135,7 @@ module kazbek_lane
      .tag_epoch      (tag_epoch),
      .epoch          (epoch),
      .dwell_spoiled  (dwell_spoiled),
@@ -99,7 +114,7 @@ index 750d119..4e9459a 100644
      .bank_busy      (bank_busy),
      .bus_enable     (bus_enable),
      .bus_address    (bus_address),
-@@ -172,6 +174,7 @@ module kazbek_lane
+@@ -173,6 +175,7 @@ module kazbek_lane
      .sweep_active         (sweep_active),
      .sweep_done           (sweep_done),
      .current_bin          (current_bin),
@@ -108,7 +123,7 @@ index 750d119..4e9459a 100644
      .bus_enable           (bus_enable),
      .bus_address          (bus_address),
 diff --git a/rtl/kazbek_lane_stop.sv b/rtl/kazbek_lane_stop.sv
-index 7c59be4..4c79d80 100644
+index 7b8122a..f509110 100644
 --- a/rtl/kazbek_lane_stop.sv
 +++ b/rtl/kazbek_lane_stop.sv
 @@ -2,7 +2,8 @@
@@ -129,7 +144,7 @@ index 7c59be4..4c79d80 100644
  
    // bin banks
    input  logic [1:0]          bank_busy,
-@@ -316,6 +318,17 @@ module kazbek_lane_stop
+@@ -317,6 +319,17 @@ module kazbek_lane_stop
      end
    end
  
@@ -147,7 +162,7 @@ index 7c59be4..4c79d80 100644
    // response pipeline: select, read register, response register
    logic        select_valid;
    kind_t       select_kind;
-@@ -323,7 +336,7 @@ module kazbek_lane_stop
+@@ -324,7 +337,7 @@ module kazbek_lane_stop
    logic [63:0] read_data;
    logic [63:0] lane_state;
  
