@@ -157,7 +157,7 @@ The fabric reset alone holds ``s_axis_tready`` and ``m_axis_tvalid`` low
 and empties the packet path, while configuration, counters, sweep and fit
 go on. The stream source and sink in the fabric must be reset with it.
 After either reset ``s_axis_tready`` stays low until both domains have
-left reset. It rises at most 32 ``clk_main`` cycles and 8 ``clk_fabric``
+left reset. It rises at most 32 ``clk_main`` cycles plus 8 ``clk_fabric``
 cycles after the later reset pin rises (31 ``clk_main`` cycles, 21 ns, in
 the testbench at the nominal clocks).
 

@@ -182,7 +182,8 @@ An enabled lane is in one of two states, ``HUNT`` and ``LOCKED``.
 #. The next four words are predicted from the seed and checked. Each must
    have ``phy_lane_ready`` high and no masked bit in error.
 #. If all four match, the lane is ``LOCKED``, and every later word is
-   compared. If one fails, the lane seeds again from a later word.
+   compared. If one fails, the lane seeds again from a later word (which
+   later word is free).
 #. In ``LOCKED``, a main-slicer word with 9 or more masked errors (a bad
    word), or a word with ``phy_lane_ready`` low, returns the lane to
    ``HUNT``. At the error rates of interest a bad word is far from any real
@@ -199,7 +200,8 @@ lock check. The errors of a slicer word are popcount((word xor reference)
 and mask).
 
 Writing ``LANE_CONTROL``, the ``RESYNC`` command, disabling a lane and a main
-reset all put the lane in ``HUNT``.
+reset all put the lane in ``HUNT``. After a ``LANE_CONTROL`` write or a
+``RESYNC`` the lane seeds from a later word (which later word is free).
 
 Counters
 ~~~~~~~~
@@ -264,9 +266,10 @@ new setting.
 
 A dwell counts only if all its words were compared. Otherwise its bin is
 not written: the sequencer returns the outputs to that point (a move, with
-its settle), waits until the lane is ``LOCKED``, and dwells again. Every
-bin of a completed sweep set therefore holds exactly passes x repeats
-counted dwells.
+its settle), waits until the lane is ``LOCKED``, and dwells again. The
+outputs may first move on to later points, and which ones they visit is
+free. Every bin of a completed sweep set therefore holds exactly passes x
+repeats counted dwells.
 
 Each counted dwell writes its bin:
 
@@ -277,22 +280,26 @@ Each counted dwell writes its bin:
 
 A bin's write reaches its memory at most 10 cycles after the last word of
 its dwell was at the pins. ``STOP_SWEEP`` ends the sweep set of every lane
-after the dwell in progress; bins not reached keep their old words. When a
-lane finishes its passes it holds the outputs at the last point and sets
-its ``sweep done`` bit. A disabled lane takes no part in a sweep set and is
-reported done at once.
+after the dwell in progress; bins not reached keep their old words. A lane
+that ``STOP_SWEEP`` ends holds its outputs and leaves ``sweep done`` clear.
+When a lane finishes its passes it holds the outputs at the last point and
+sets its ``sweep done`` bit. A disabled lane takes no part in a sweep set
+and is reported done at once. A lane disabled during a sweep set leaves it
+and is reported done.
 
 Fit
 ---
 
-``START_FIT`` runs the fit on every enabled lane, in lane order, and writes
-each lane's 128 contour words. The contour word of phase column i, side s
-and target t is at address 4 i + 2 s + t. Side 0 fits thresholds j = 0 to 7
-and side 1 thresholds j = 8 to 15. For each side, with x = j - 8 s:
+The fit runs on every lane enabled at ``START_FIT``, in lane order, and
+writes each lane's 128 contour words. The contour word of phase column i,
+side s and target t is at address 4 i + 2 s + t. Side 0 fits thresholds
+j = 0 to 7 and side 1 thresholds j = 8 to 15. For each side, with
+x = j - 8 s:
 
 #. Compared bits of a bin: N = passes x repeats x dwell x popcount(mask),
-   with the values of the last ``START_SWEEP`` and the mask at the time of
-   the fit.
+   with the values of the last ``START_SWEEP`` (after a main reset with no
+   ``START_SWEEP``, those of the reset ``SWEEP_TIMING``) and the mask at the
+   time of that lane's fit.
 #. A bin with error count e takes part when e is at least 1 and 2 e < N.
    For such a bin the table index is k = L4(N) - L4(e), limited to 0 to
    255, where L4(v) = 4 p + f for v with its leading one at bit p and the
@@ -330,7 +337,7 @@ Every packet starts with a header beat. Unused header bits are zero.
    * - [31:16]
      - address (register, first word, first table entry or command)
    * - [15:0]
-     - count
+     - count (``READ``; zero for the other opcodes)
 
 .. list-table:: Inbound packets
    :header-rows: 1
@@ -352,7 +359,7 @@ Every packet starts with a header beat. Unused header bits are zero.
    * - 0x30
      - ``COMMAND``
      - 1
-     - Runs command ``address`` on all enabled lanes
+     - Runs command ``address`` (see Commands)
    * - 0x40
      - ``READ``
      - 1
@@ -400,7 +407,7 @@ Only ``READ`` and faulty packets are answered.
      - A lane at or above ``LANES`` for a lane target
    * - 0x04
      - range
-     - Unknown target, count of 0 or over 128, a range past the end of the
+     - Unknown target, count of 0 or over 128, a read past the end of the
        target, an odd table address or a table load past entry 255
    * - 0x05
      - busy
@@ -408,14 +415,17 @@ Only ``READ`` and faulty packets are answered.
        either, ``LOAD_TABLE`` during a fit
    * - 0x06
      - register
-     - Write to an unknown or read-only register, or a pattern code over 4
+     - Write to an address that holds no writable register, or a pattern
+       code over 4
    * - 0x07
      - command
      - Unknown command
 
-A faulty packet has no effect, with one exception: a table load that runs
-past entry 255 keeps the entries written up to 255. The remaining beats
-of any faulty packet are taken and dropped up to its ``tlast``.
+Where several causes apply, any one of their codes may be given. A faulty
+packet has no effect, with one exception: a table load that runs past
+entry 255 keeps the entries written up to 255. The remaining beats of any
+faulty packet are taken and dropped up to its ``tlast``. The error answer
+may leave before the rest of the packet is taken.
 
 Packet latency
 ~~~~~~~~~~~~~~
@@ -439,13 +449,15 @@ later, so each crossing can add one cycle to the minimum.
    * - ``START_SWEEP``
      - ``phy_eye_phase`` and ``phy_eye_threshold`` of a ``LOCKED`` lane
        change to the first point
-     - 22 or 23 ``clk_main`` cycles for lanes 3 and 4, one more for each
-       lane further from the middle (25 or 26 for lanes 0 and 7)
+     - 22 or 23 ``clk_main`` cycles for lanes ``LANES/2 - 1`` and
+       ``LANES/2`` (3 and 4 at 8 lanes), one more for each lane further
+       from the middle (25 or 26 at 8 lanes for the end lanes 0 and
+       ``LANES - 1``)
    * - ``READ`` of the global target
      - ``m_axis_tvalid`` rises with the header beat
-     - 5 ``clk_fabric`` cycles after the 11th ``clk_main`` cycle, which
-       is 10 to 12 ``clk_fabric`` cycles at the nominal clocks and 9 to
-       11 with ``clk_main`` at 0.6207 ns
+     - 5 ``clk_fabric`` cycles after ``clk_main`` cycle 10 + count, which
+       for a count of 1 is 10 to 12 ``clk_fabric`` cycles at the nominal
+       clocks and 9 to 11 with ``clk_main`` at 0.6207 ns
 
 Read targets
 ------------
@@ -540,7 +552,7 @@ Read targets
    * - 1
      - ``TIMESTAMP``
      - 
-     - Read only. Snapshot of the cycle count
+     - Read only. Snapshot of the 64-bit cycle count
    * - 2
      - ``SWEEP_GRID``
      - 0
@@ -553,11 +565,13 @@ Read targets
    * - 4
      - ``FIT_TARGETS``
      - 0
-     - [15:0] target 0, [31:16] target 1, each Q x 256
+     - [15:0] target 0, [31:16] target 1, each Q x 256, read at
+       ``START_FIT``
 
 Register bits not listed read 0 and are ignored on write. ``fit done`` is
-set when a fit ends and cleared by ``START_FIT``; ``sweep done`` of a lane
-is cleared by ``START_SWEEP``.
+set when a fit ends and cleared by ``START_FIT``. It can rise one
+``clk_main`` cycle after ``fit active`` falls, so a read can see both
+clear. ``sweep done`` of a lane is cleared by ``START_SWEEP``.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -567,7 +581,7 @@ is cleared by ``START_SWEEP``.
      - Action
    * - 0x01
      - ``SNAPSHOT``
-     - Copies counters and timestamp
+     - Copies the counters of every lane and the timestamp
    * - 0x02
      - ``CLEAR_COUNTERS``
      - Sets the four counters of every lane to zero
@@ -594,7 +608,9 @@ Requests that meet
   a read packet each hold the lane bus from start to end, so a read packet
   sees a lane's contours either all before or all after that lane's fit.
   Which comes first is free.
-* **Read packet during a fit.** It is served between two lanes of the fit.
+* **Lane-bus packet during a fit.** A packet that uses the lane bus during
+  a fit (a read of a lane target, a lane write or a command) waits for a
+  gap between two lanes, and each gap serves at least one.
 * **Configuration written during a sweep.** ``SWEEP_GRID`` and
   ``SWEEP_TIMING`` take effect at the next ``START_SWEEP``. A mask write
   takes effect within 16 cycles, and the bins of a sweep set during which
@@ -637,7 +653,7 @@ cycles (10.84 ns at the nominal clocks), with both clocks running.
   reset.
 
 After either reset ``s_axis_tready`` stays low until both domains have
-left reset. It rises at most 32 ``clk_main`` cycles and 8 ``clk_fabric``
+left reset. It rises at most 32 ``clk_main`` cycles plus 8 ``clk_fabric``
 cycles after the later reset pin rises, because the link reset runs a
 handshake through both domains. No beat is taken while the logic behind
 the port is in reset.

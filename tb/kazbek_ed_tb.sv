@@ -35,8 +35,9 @@ module kazbek_ed_tb;
   localparam int MACRO_INSTANCES = 26;
 
   // Packet latencies from the fabric edge that takes the last beat. A sweep starts after clk_main
-  // cycles alone. A global read's header leaves in the fifth clk_fabric cycle after the eleventh
-  // clk_main cycle, and each of the two synchronizers may add a cycle of its own clock.
+  // cycles alone. A global read's header leaves in the fifth clk_fabric cycle after clk_main cycle
+  // 10 + count (the eleventh for the one-word reads timed here), and each of the two synchronizers
+  // may add a cycle of its own clock.
   localparam int SWEEP_START_CYCLES = 22;
   localparam int READ_MAIN_CYCLES = 11;
   localparam int READ_FABRIC_CYCLES = 5;
