@@ -47,7 +47,8 @@ The read latency is now checked against both clocks. From the RTL, the header re
 synchronizer stages, the empty flag and the FIFO's output register on each side, plus the parser and the
 read engine. A synchronizer that just misses a pointer can add a cycle of its clock. Reads run at
 ``clk_main`` periods from 0.5 to 0.70 ns fitted that rule in all 188 reads (0.6207 ns: 19 reads after 10
-fabric cycles, 5 after 9). The interface document gives the latency this way now.
+fabric cycles, 5 after 9). Those reads were of one word: a read of count words sends its header after
+``clk_main`` cycle 10 + count, as "Kazbek-ED interface", Packet latency, gives it.
 
 ``make bench-periods`` runs every run of the base bench and of the late change's bench at ``clk_main``
 periods of 0.6776, 0.6429 and 0.6207 ns with ``clk_fabric`` at 1.25 ns, and
