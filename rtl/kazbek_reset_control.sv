@@ -54,14 +54,18 @@ module kazbek_reset_control (
 
   // main link reset
   logic       main_trigger;
+  logic       main_pending;
   logic       main_link_next;
   logic [2:0] main_hold_count;
   logic       main_hold_done;
   logic       fabric_entered;
 
+  // A main reset still in the delay line keeps a link reset from ending, so that the fabric side never
+  // sees a gap between the link reset it is in and the one that this reset will start.
   assign main_trigger   = main_delay[14] | fabric_reset_seen;
+  assign main_pending   = ~main_pin_main_n | (|main_delay[13:0]);
   assign main_hold_done = (main_hold_count == 3'd7);
-  assign main_link_next = main_trigger | (main_link_reset & ~(fabric_entered & main_hold_done));
+  assign main_link_next = main_trigger | (main_link_reset & (main_pending | ~(fabric_entered & main_hold_done)));
 
   always_ff @(posedge clk_main) begin
     main_link_reset <= main_link_next;
@@ -98,22 +102,26 @@ module kazbek_reset_control (
   // fabric link reset
   // The port stays stopped from the moment the main pin is seen low, but the fabric pointers are
   // only reset once the main side is in link reset, because the main side still reads them until then.
+  // A main link reset seen while either pin is low may belong to an earlier reset, so only one seen
+  // after both pins are high counts as entered.
   logic fabric_reset_next;
+  logic reset_cause;
   logic main_wait;
   logic main_entered;
   logic main_cycle_done;
   logic fabric_link_next;
 
   assign fabric_reset_next = ~fabric_pin_fabric_n;
+  assign reset_cause       = fabric_reset_next | ~main_pin_fabric_n;
   assign main_cycle_done   = main_entered & ~main_link_seen;
-  assign fabric_stop_next  = fabric_reset_next | ~main_pin_fabric_n | main_link_seen | (main_wait & ~main_cycle_done);
+  assign fabric_stop_next  = reset_cause | main_link_seen | (main_wait & ~main_cycle_done);
   assign fabric_link_next  = fabric_reset_next | main_link_seen | (fabric_link_reset & ~main_cycle_done);
 
   always_ff @(posedge clk_fabric) begin
     fabric_reset      <= fabric_reset_next;
     fabric_link_reset <= fabric_link_next;
     main_wait         <= fabric_stop_next;
-    main_entered      <= fabric_stop_next & (main_entered | main_link_seen);
+    main_entered      <= fabric_stop_next & ~reset_cause & (main_entered | main_link_seen);
   end
 
 endmodule

@@ -105,6 +105,7 @@ module kazbek_ed_tb;
   int     fabric_low_edges = 0;
   longint release_cycle = 0;
   realtime release_time = 0;
+  realtime main_pin_rise = 0;
   int     ready_wait_max = 0;
   bit     ready_wait_on = 0;
 
@@ -485,11 +486,13 @@ module kazbek_ed_tb;
     if (main) begin
       model.main_reset();
       rst_main_n = 1'b1;
+      main_pin_rise = $realtime;
     end
     if (fabric) begin
       rst_fabric_n = 1'b1;
     end
-    main_window = 0;
+    // a fabric reset that ends inside a main reset leaves the main window open
+    main_window = !rst_main_n;
     release_cycle = main_cycle;
     release_time = $realtime;
     ready_wait_on = 1;

@@ -237,6 +237,131 @@
         wait_idle();
       end
     end
+
+    check_reset_overlap(1, minimum);
+    check_reset_overlap(0, minimum);
+  endtask
+
+  // Overlapping resets: a main reset falls from 12 clk_main cycles before to 36 after the end of a fabric
+  // reset or of another main reset, each of the minimum length, with a global read waiting on s_axis.
+  // The main logic leaves reset about 20 clk_main cycles after rst_main_n rises, so s_axis_tready high
+  // within 16 cycles of the rise is early.
+  localparam int MAIN_EXIT_CYCLES = 16;
+  localparam int OVERLAP_FIRST = -12;
+  localparam int OVERLAP_LAST = 36;
+
+  bit      ready_watch = 0;
+  realtime early_ready = -1;
+
+  task automatic watch_early_ready();
+    while (ready_watch) begin
+      @(negedge clk_fabric);
+      if (early_ready < 0 && s_axis_tready === 1'b1 && rst_main_n === 1'b1
+          && $realtime - main_pin_rise < cycles_time(MAIN_EXIT_CYCLES, 0)) begin
+        early_ready = $realtime - main_pin_rise;
+      end
+    end
+  endtask
+
+  task automatic overlap_resets(bit fabric_first, int offset, realtime minimum, output string problem);
+    tx_packet packet;
+    bit       second_fell;
+    longint   rise_main;
+    realtime  limit;
+    problem = "";
+    wait_idle();
+    wait_main(8 + $urandom % 8);
+    early_ready = -1;
+    ready_watch = 1;
+    fork
+      watch_early_ready();
+    join_none
+
+    // first reset, and the read that waits behind it
+    reset_fall(!fabric_first, fabric_first);
+    packet = read_request(4, 0, 2, 3);
+    second_fell = 0;
+    fork
+      begin
+        #(minimum);
+        // Two main resets share the pin, so the later one keeps it low.
+        if (fabric_first || !second_fell) begin
+          reset_rise(!fabric_first, fabric_first, 0);
+        end
+      end
+      begin
+        wait_main(int'($floor(minimum / (2.0 * main_half))) + offset);
+        reset_fall(1, 0);
+        second_fell = 1;
+        reset_rise(1, 0, minimum);
+      end
+    join
+    rise_main = main_rises;
+
+    // A read taken between the resets may be lost in the later one. Another read takes its place, with
+    // a header of its own so that the scoreboard can tell their answers apart.
+    if (packet.started) begin
+      packet = read_request(4, 0, 1, 4);
+    end
+    limit = $realtime + cycles_time(32, 10);
+    while (!packet.started && $realtime < limit) begin
+      @(negedge clk_fabric);
+    end
+
+    // the read after both resets is answered
+    if (!packet.started) begin
+      problem = "READ not taken within 32 clk_main and 8 clk_fabric cycles of the later rise";
+    end else begin
+      limit = $realtime + cycles_time(64, 32);
+      while (!packet_finished(packet) && $realtime < limit) begin
+        @(negedge clk_fabric);
+      end
+      if (!packet_finished(packet)) begin
+        problem = $sformatf("READ taken %0d clk_main cycles after rst_main_n rose got no answer",
+                            packet.taken_main - rise_main);
+        packet.answer.optional = 1;
+        foreach (expected[k]) begin
+          if (expected[k] == packet.answer) begin
+            expected.delete(k);
+            break;
+          end
+        end
+      end
+    end
+    ready_watch = 0;
+
+    if (early_ready >= 0) begin
+      problem = {$sformatf("s_axis_tready high %0d clk_main cycles after rst_main_n rose",
+                           int'(early_ready / (2.0 * main_half))), (problem == "") ? "" : ", ", problem};
+    end
+  endtask
+
+  // Every offset runs, and the failing ones are reported together.
+  task automatic check_reset_overlap(bit fabric_first, realtime minimum);
+    string name;
+    string offsets;
+    string first;
+    int    count;
+    name = fabric_first ? "fabric reset, then main reset" : "main reset, then main reset";
+    offsets = "";
+    first = "";
+    count = 0;
+    for (int offset = OVERLAP_FIRST; offset <= OVERLAP_LAST; offset++) begin
+      string problem;
+      overlap_resets(fabric_first, offset, minimum, problem);
+      if (problem != "") begin
+        $display("%s %0d clk_main cycles after the first rise: %s", name, offset, problem);
+        offsets = {offsets, $sformatf(" %0d", offset)};
+        if (count == 0) begin
+          first = $sformatf("at %0d, %s", offset, problem);
+        end
+        count++;
+      end
+    end
+    if (count > 0) begin
+      fail($sformatf("%s: %0d of %0d offsets failed (%s), first %s", name, count, OVERLAP_LAST - OVERLAP_FIRST + 1,
+                     offsets.substr(1, offsets.len() - 1), first));
+    end
   endtask
 
   // ------------------------------------------------------------------
