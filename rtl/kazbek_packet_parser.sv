@@ -234,14 +234,16 @@ module kazbek_packet_parser
   logic          command_accept;
   logic          transfer_done;
 
+  // Nothing is issued in a cycle of link reset, because the registers that a command sets in the cycle
+  // of its acceptance sit on both sides of that reset, and a command must take effect whole or not at all.
   assign bus_request    = (state == BUS_ISSUE) | (state == BUS_WAIT);
-  assign request_accept = (state == BUS_ISSUE) & bus_grant & request_ready;
+  assign request_accept = (state == BUS_ISSUE) & bus_grant & request_ready & ~link_reset;
   assign command_accept = request_accept & (opcode == OP_COMMAND) & (step == STEP_COMMAND);
   assign transfer_done  = (request_accept & bus_operation.broadcast) | ((state == BUS_WAIT) & response_valid);
 
   always_comb begin
     request       = bus_operation;
-    request.valid = (state == BUS_ISSUE) & bus_grant;
+    request.valid = (state == BUS_ISSUE) & bus_grant & ~link_reset;
   end
 
   // inbound beats

@@ -796,6 +796,159 @@
       wait_fit();
       read_all(1, (trial == 3) ? lanes : 8'h07);
     end
+
+    check_fit_reset(4);
+  endtask
+
+  // A one-lane fit shows fit active clear about 3,250 clk_main cycles after the edge that takes START_FIT.
+  localparam int FIT_LANE_CYCLES = 4_000;
+
+  // START_FIT cut by a fabric reset whose pin falls 0 to 16 sixteenths of a fabric cycle after the edge that takes
+  // the command. The fit may be lost or may run to its end, but the block must not stay busy, and the next START_FIT
+  // must be taken. Only one lane stays enabled to keep the fits short.
+  task automatic check_fit_reset(int lane);
+    logic [7:0] lanes;
+    string      stuck;
+    string      refused;
+    string      dropped;
+    int         lost;
+    int         whole;
+    int         longest;
+    lanes = 8'(1 << lane);
+    stuck = "";
+    refused = "";
+    dropped = "";
+    lost = 0;
+    whole = 0;
+    longest = 0;
+    for (int other = 0; other < LANES; other++) begin
+      if (!lanes[other]) begin
+        set_lane(other, 0, phy_code[other], phy_invert[other]);
+      end
+    end
+    check_locks(lanes, 1);
+
+    for (int offset = 0; offset <= 16; offset++) begin
+      tx_packet     packet;
+      kazbek_answer contours;
+      kazbek_answer refusal;
+      logic [63:0]  beats[$];
+      logic [63:0]  earlier [CONTOUR_WORDS];
+      logic [63:0]  later [CONTOUR_WORDS];
+      logic [63:0]  state;
+      longint       start;
+      bit           cleared;
+      bit           ran;
+
+      // New targets each time, so that a fit that ran shows in every valid contour word.
+      set_targets(200 + 23 * offset, 600 - 19 * offset);
+      wait_idle();
+      for (int word = 0; word < CONTOUR_WORDS; word++) begin
+        earlier[word] = model.contours[lane][word];
+      end
+      model.fit_lane(lane);
+      for (int word = 0; word < CONTOUR_WORDS; word++) begin
+        later[word] = model.contours[lane][word];
+        model.contours[lane][word] = earlier[word];
+      end
+
+      // fabric pin falls after the edge that takes START_FIT
+      packet = command(CMD_START_FIT);
+      do begin
+        @(posedge clk_fabric);
+      end while (tx_current != packet || !s_axis_tvalid || s_axis_tready !== 1'b1);
+      start = main_cycle;
+      #(offset * 2.0 * fabric_half / 16.0);
+      rst_fabric_n = 1'b0;
+      fabric_reset_falls();
+      reset_rise(0, 1, minimum_reset());
+
+      cleared = 0;
+      while (!cleared && main_cycle - start < FIT_LANE_CYCLES) begin
+        global_state(state);
+        cleared = !state[17];
+      end
+      if (!cleared) begin
+        stuck = $sformatf("%s %0d", stuck, offset);
+      end else begin
+        if (main_cycle - start > longest) begin
+          longest = int'(main_cycle - start);
+        end
+
+        // contours either all from before or all from the new fit
+        contours = new();
+        beats.delete();
+        beats.push_back(header(OP_READ, lane, 1, 0, CONTOUR_WORDS));
+        contours.add({OP_READ_DATA, beats[0][55:0]});
+        contours.other.push_back({OP_READ_DATA, beats[0][55:0]});
+        for (int word = 0; word < CONTOUR_WORDS; word++) begin
+          contours.add(earlier[word]);
+          contours.other.push_back(later[word]);
+        end
+        wait_packet(send_custom(beats, contours));
+        ran = 1;
+        for (int word = 0; word < CONTOUR_WORDS; word++) begin
+          if (contours.got.size() != CONTOUR_WORDS + 1 || contours.got[word + 1] !== later[word]) begin
+            ran = 0;
+          end
+        end
+        if (ran) begin
+          whole++;
+          for (int word = 0; word < CONTOUR_WORDS; word++) begin
+            model.contours[lane][word] = later[word];
+          end
+          if (!state[18]) begin
+            fail($sformatf("fabric reset %0d/16 fabric cycle after START_FIT: contours written, GLOBAL_STATE %h",
+                           offset, state));
+          end
+        end else begin
+          lost++;
+          dropped = $sformatf("%s %0d", dropped, offset);
+        end
+        model.fit_active = 0;
+        model.fit_done = state[18];
+      end
+
+      // The next START_FIT must be taken. Its busy error is expected here only to be caught and reported below,
+      // so it is made optional once the command is in, and no answer is the right outcome.
+      beats.delete();
+      beats.push_back(header(OP_COMMAND, 0, 0, CMD_START_FIT, 0));
+      refusal = model.error_answer(beats[0], ERR_BUSY);
+      packet = send_custom(beats, refusal);
+      while (!packet.started) begin
+        @(negedge clk_fabric);
+      end
+      refusal.optional = 1;
+      model.fit_active = 1;
+      model.fit_done = 0;
+      global_state(state);
+      if (refusal.done) begin
+        refused = $sformatf("%s %0d", refused, offset);
+      end
+
+      // A main reset clears a stuck fit. The lane is then enabled again and a whole fit gives known contours.
+      if (!cleared || refusal.done) begin
+        reset_fall(1, 0);
+        reset_rise(1, 0, minimum_reset());
+        wait_idle();
+        set_lane(lane, 1, phy_code[lane], phy_invert[lane]);
+        wait_locked(lanes);
+        void'(command(CMD_START_FIT));
+      end
+      wait_fit();
+    end
+
+    if (stuck != "") begin
+      fail($sformatf("fit active still set %0d clk_main cycles after START_FIT and a fabric reset at offsets%s %s",
+                     FIT_LANE_CYCLES, stuck, "(sixteenths of a fabric cycle)"));
+    end
+    if (refused != "") begin
+      fail($sformatf("START_FIT answered with the busy error after the fit and fabric reset at offsets%s", refused));
+    end
+    $display("START_FIT cut by a fabric reset at 17 offsets: %0d fits lost (offsets%s), %0d whole, %0d stuck",
+             lost, (dropped == "") ? " none" : dropped, whole, 17 - lost - whole);
+    $display("fit active clear at most %0d clk_main cycles after START_FIT", longest);
+    read_all(1, lanes);
   endtask
 
   // ------------------------------------------------------------------
