@@ -45,9 +45,10 @@ their plusargs (``+test=NAME``).
        bin that should hold none.
      - corrupts data
      - A word counts only when the lane is locked, ready and the word is
-       not bad (9 or more errors), all known at the same pipeline stage as
-       the dwell sum. A dwell with any word not compared is not written,
-       and its point is dwelled again after the lane locks.
+       not bad (the word at which its block's errors reach 9), all known at
+       the same pipeline stage as the dwell sum. A dwell with any word not
+       compared is not written, and its point is dwelled again after the
+       lane locks.
      - ``sync_loss``
    * - R4
      - The overflow change did not fit its cell limit: 80 gates and a flop

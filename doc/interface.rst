@@ -184,10 +184,22 @@ An enabled lane is in one of two states, ``HUNT`` and ``LOCKED``.
 #. If all four match, the lane is ``LOCKED``, and every later word is
    compared. If one fails, the lane seeds again from a later word (which
    later word is free).
-#. In ``LOCKED``, a main-slicer word with 9 or more masked errors (a bad
-   word), or a word with ``phy_lane_ready`` low, returns the lane to
-   ``HUNT``. At the error rates of interest a bad word is far from any real
-   error count, and a slipped pattern gives about 36 errors a word.
+#. In ``LOCKED``, the masked errors of the main slicer are added up over
+   blocks of words. A block ends with the first word at which it holds 72
+   or more masked bits, so with m = popcount(mask) a block is ceil(72/m)
+   words, and one word under a full mask. Blocks follow each other without
+   a gap, the first starting with the first word in ``LOCKED``. The word at
+   which a block's errors reach 9 (a bad word), or a word with
+   ``phy_lane_ready`` low, returns the lane to ``HUNT``. Under a zero mask
+   no word is bad.
+
+   A slipped pattern puts about half of the masked bits in error, and the
+   lane returns to ``HUNT`` within 2 ceil(72/m) - 1 words of the slip. It
+   stays longer only if the first whole block after the slip has 8 or
+   fewer errors, which has a probability of 2.9e-12 for 72 bits, below
+   1e-11 a block. At the error ratios the analyzer measures, 9 errors in a
+   block are far from any real count, and the lane stays ``LOCKED``. Under
+   a partial mask the slipped words ahead of the bad word are compared.
 
 After ``phy_lane_ready`` has been low for at least 8 cycles, the first word
 at the pins with ``phy_lane_ready`` high and a nonzero seed is the seed.

@@ -97,6 +97,36 @@ package kazbek_model_pkg;
     return count;
   endfunction
 
+  // Loss of sync in LOCKED. A block of words ends with the first word at which it holds 72 or more
+  // masked bits, and the word at which a block's masked errors reach 9 is bad.
+  localparam int SYNC_BLOCK_BITS = 72;
+  localparam int SYNC_BAD_ERRORS = 9;
+
+  function automatic int sync_block_words(int mask_bits);
+    return (mask_bits == 0) ? 0 : (SYNC_BLOCK_BITS + mask_bits - 1) / mask_bits;
+  endfunction
+
+  // The first bad word of a run of words with these masked errors, numbered from 1, or 0 when none
+  // is. The block of the run's first word has already taken clean_words words without errors.
+  function automatic int sync_bad_word(int mask_bits, int clean_words, int errors[$]);
+    int bits;
+    int sum;
+    bits = clean_words * mask_bits;
+    sum = 0;
+    foreach (errors[k]) begin
+      bits += mask_bits;
+      sum += errors[k];
+      if (sum >= SYNC_BAD_ERRORS) begin
+        return k + 1;
+      end
+      if (bits >= SYNC_BLOCK_BITS) begin
+        bits = 0;
+        sum = 0;
+      end
+    end
+    return 0;
+  endfunction
+
   // errors of every eye word at one phase and threshold code
   function automatic int eye_count(int profile, int lane, int phase, int threshold);
     int dp;

@@ -19,10 +19,10 @@ module kazbek_lane_counters
   output logic [COUNT_BITS-1:0] link_errors_snapshot,
   output logic [63:0]           link_bits_snapshot,
   output logic [COUNT_BITS-1:0] eye_errors_snapshot,
-  output logic [63:0]           eye_bits_snapshot
+  output logic [63:0]           eye_bits_snapshot,
+  output logic [6:0]            mask_bits
 );
 
-  logic [6:0]            mask_bits;
   logic [6:0]            link_error_step;
   logic [6:0]            eye_error_step;
   logic [6:0]            bit_step;
@@ -32,7 +32,7 @@ module kazbek_lane_counters
   logic [63:0]           eye_bits;
   logic                  snapshot_clk;
 
-  // bits of a compared word
+  // bits of a compared word, also used by the lock check
   kazbek_front_popcount u_mask_bits (
     .clk   (clk),
     .rst   (rst),

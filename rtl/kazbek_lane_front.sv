@@ -39,6 +39,7 @@ module kazbek_lane_front
   logic        seed_nonzero;
   logic [71:0] reference;
   logic [6:0]  main_errors;
+  logic [6:0]  mask_bits;
 
   // front clock
   // The gate is also open in reset so the gated flops take their reset values.
@@ -104,6 +105,7 @@ module kazbek_lane_front
     .seed_nonzero  (seed_nonzero),
     .fanout_ready  (fanout_ready),
     .main_errors   (main_errors),
+    .mask_bits     (mask_bits),
     .seed_load     (seed_load),
     .word_compared (word_compared),
     .locked        (locked)
@@ -125,7 +127,8 @@ module kazbek_lane_front
     .link_errors_snapshot (link_errors_snapshot),
     .link_bits_snapshot   (link_bits_snapshot),
     .eye_errors_snapshot  (eye_errors_snapshot),
-    .eye_bits_snapshot    (eye_bits_snapshot)
+    .eye_bits_snapshot    (eye_bits_snapshot),
+    .mask_bits            (mask_bits)
   );
 
 endmodule

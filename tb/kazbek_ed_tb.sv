@@ -290,7 +290,7 @@ module kazbek_ed_tb;
     return flips;
   endfunction
 
-  // a slip that gives the lane a bad word
+  // a slip whose first word is bad under a full mask
   function automatic int slip_bits(int lane);
     logic [30:0] kept;
     logic [30:0] slipped;

@@ -51,6 +51,28 @@
     end
   endfunction
 
+  // clean locked lanes under their masks: every word compared, no link errors, the eye errors of the setting
+  function automatic void check_masked_counts(logic [7:0] lanes);
+    longint cycles;
+    cycles = snap_time - first_time;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint bits;
+      longint per_word;
+      if (!lanes[lane]) begin
+        continue;
+      end
+      bits = popcount72(model.lane_mask[lane]);
+      per_word = eye_errors(phy_profile[lane], lane, int'(last_setting[lane][12:7]), int'(last_setting[lane][6:0]),
+                            model.lane_mask[lane]);
+      if (counter_delta(lane, 0) != 0 || counter_delta(lane, 1) != bits * cycles || counter_delta(lane, 3) != bits * cycles
+          || counter_delta(lane, 2) != per_word * cycles) begin
+        fail($sformatf("lane %0d, mask %h: over %0d cycles link errors +%0d, link bits +%0d, eye errors +%0d, eye bits +%0d",
+                       lane, model.lane_mask[lane], cycles, counter_delta(lane, 0), counter_delta(lane, 1),
+                       counter_delta(lane, 2), counter_delta(lane, 3)));
+      end
+    end
+  endfunction
+
   // answer of a bin read that may meet bin updates
   function automatic tx_packet read_bins_during_sweep(int lane, int address, int count);
     kazbek_answer answer;
@@ -493,7 +515,6 @@
   task automatic test_lane_config();
     logic [7:0]  enabled;
     logic [63:0] control;
-    longint      cycles;
     for (int round = 0; round < 3; round++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         void'(write_config(3, lane, 1, {$urandom, $urandom}));
@@ -519,20 +540,7 @@
     keep_snapshot();
     wait_main(150);
     snapshot();
-    cycles = snap_time - first_time;
-    for (int lane = 0; lane < LANES; lane++) begin
-      longint bits;
-      longint per_word;
-      bits = popcount72(model.lane_mask[lane]);
-      per_word = eye_errors(phy_profile[lane], lane, int'(last_setting[lane][12:7]), int'(last_setting[lane][6:0]),
-                            model.lane_mask[lane]);
-      if (counter_delta(lane, 0) != 0 || counter_delta(lane, 1) != bits * cycles || counter_delta(lane, 3) != bits * cycles
-          || counter_delta(lane, 2) != per_word * cycles) begin
-        fail($sformatf("lane %0d, mask %h: over %0d cycles link errors +%0d, link bits +%0d, eye errors +%0d, eye bits +%0d",
-                       lane, model.lane_mask[lane], cycles, counter_delta(lane, 0), counter_delta(lane, 1),
-                       counter_delta(lane, 2), counter_delta(lane, 3)));
-      end
-    end
+    check_masked_counts(8'hff);
 
     // a disabled lane reads unlocked, the others stay locked
     enabled = 8'hff;
@@ -1060,6 +1068,94 @@
       end
     end
     read_one(2, 3, 0, word);
+    slip_under_masks();
+  endtask
+
+  // A slip of PRBS31 under masks of 4 to 72 bits. The link errors that a lane counts after the slip
+  // cover the words before the one at which it left LOCKED, and that word must be the bad word of the
+  // block rule at some block phase, within twice the block less a word. The lane then seeds again.
+  task automatic slip_under_masks();
+    int          mask_sizes [8];
+    logic [7:0]  lanes;
+    logic [71:0] masks [LANES];
+    int          errors [LANES][$];
+    int          words;
+    mask_sizes = '{8, 72, 16, 4, 9, 30, 12, 72};
+    lanes = 8'((1 << LANES) - 1);
+    words = 256;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      int bits;
+      bits = mask_sizes[lane % 8];
+      masks[lane] = (bits == 72) ? '1 : random_flips(bits);
+      void'(write_config(3, lane, 1, masks[lane][63:0]));
+      void'(write_config(3, lane, 2, 64'(masks[lane][71:64])));
+      set_lane(lane, 1, 4, 0);
+    end
+    wait_locked(lanes);
+    check_locks(lanes, 1);
+    snapshot();
+    keep_snapshot();
+
+    // every lane's next word from another phase, and the masked errors of the words from there on
+    // The jump is set after a rising edge, so the word driven at the next falling edge is the first
+    // one of the slip.
+    @(posedge clk_main);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [30:0] expected;
+      logic [30:0] sent;
+      phy_jump[lane] = 1 + $urandom % 4096;
+      expected = phy_state[lane];
+      sent = phy_state[lane];
+      prbs_skip(phy_code[lane], sent, phy_jump[lane]);
+      for (int word = 0; word < words; word++) begin
+        logic [71:0] difference;
+        difference = prbs_word(phy_code[lane], expected) ^ prbs_word(phy_code[lane], sent);
+        errors[lane].push_back(popcount72(difference & masks[lane]));
+      end
+    end
+    wait_main(64);
+    wait_locked(lanes);
+    snapshot();
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      int     bits;
+      int     blocks;
+      int     left;
+      longint covered;
+      bit     ruled;
+      bits = mask_sizes[lane % 8];
+      blocks = sync_block_words(bits);
+      covered = 0;
+      left = 0;
+      foreach (errors[lane][word]) begin
+        if (covered + errors[lane][word] > counter_delta(lane, 0)) begin
+          left = word + 1;
+          break;
+        end
+        covered += errors[lane][word];
+      end
+      ruled = 0;
+      for (int phase = 0; phase < blocks; phase++) begin
+        ruled = ruled || (sync_bad_word(bits, phase, errors[lane]) == left);
+      end
+      if (left == 0) begin
+        fail($sformatf("lane %0d, %0d mask bits: %0d link errors since the slip, still LOCKED after %0d words",
+                       lane, bits, counter_delta(lane, 0), words));
+      end else if (covered != counter_delta(lane, 0) || !ruled || left > 2 * blocks - 1) begin
+        fail($sformatf("lane %0d, %0d mask bits: %0d link errors since the slip cover %0d words, expected a bad word within %0d",
+                       lane, bits, counter_delta(lane, 0), left - 1, 2 * blocks - 1));
+      end else if (verbose) begin
+        $display("lane %0d, %0d mask bits: left LOCKED at word %0d of the slip after %0d link errors, bound %0d",
+                 lane, bits, left, covered, 2 * blocks - 1);
+      end
+    end
+
+    // seeded again on the new phase
+    keep_snapshot();
+    wait_main(150);
+    snapshot();
+    check_masked_counts(lanes);
   endtask
 
   // ------------------------------------------------------------------
