@@ -832,7 +832,9 @@ ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 # Each lane's new register joins its chain behind a register of the free leaf that the router hangs it on,
 # whose follower is on that leaf too, so the scan hop sees no clock skew. The lanes' read registers are now
 # gated and late, and the hop between two of them missed hold by 8.7 ps. The names follow the base layout's
-# leaves, and the stage's final checks fail on a hold miss after a rebuild.
+# leaves, and the stage's final checks fail on a hold miss after a rebuild. On the layout of the repaired
+# RTL lane 6's register hangs on another leaf than its former neighbour, whose hop kept 4.7 ps of hold at FF,
+# so its neighbour is a register of that leaf.
 eco_neighbour = 'g_lane[$(1)].u_lane.u_stop.overflow$$_DFF_P_=g_lane[$(1)].u_lane.$(2)'
 ECO_NEIGHBOURS := $(call eco_neighbour,0,u_stop.clear_counters$$_DFF_P_) \
   $(call eco_neighbour,1,u_front.u_counters.eye_bits[44]$$_DFF_P_) \
@@ -840,21 +842,21 @@ ECO_NEIGHBOURS := $(call eco_neighbour,0,u_stop.clear_counters$$_DFF_P_) \
   $(call eco_neighbour,3,u_stop.select_kind[0]$$_DFF_P_) \
   $(call eco_neighbour,4,u_stop.read_valid$$_DFF_P_) \
   $(call eco_neighbour,5,u_stop.select_kind[2]$$_DFF_P_) \
-  $(call eco_neighbour,6,u_front.u_counters.eye_bits[29]$$_DFF_P_) \
+  $(call eco_neighbour,6,u_front.u_counters.eye_bits[10]$$_DFF_P_) \
   $(call eco_neighbour,7,u_stop.response_out[20]$$_DFF_P_)
 
-# The 112 Gb/s grade's tree is its own, so are the neighbours: each shares the leaf that the router hangs the
-# lane's new register on, and so does the register behind it. Behind the released grade's neighbour, lane 0's
-# register hung on the net above its read gate and the hop to the next register kept 1.4 ps of hold at FF;
-# behind a register of another leaf it hung on a third leaf, so the neighbour is now a register of that leaf.
-# Found on the grade's routed layout (runs/grade_112g.rst).
+# The 112 Gb/s grade's tree is its own, so are the neighbours: where it can, each shares the leaf that the
+# router hangs the lane's new register on, and so does the register behind it. A neighbour moves the new
+# register, and with it the net it hangs on, so they were found by trial changes on the grade's routed
+# layout: behind lane 5's former neighbour its register hung on a net of the tree's fifth level, 80 ps
+# early, and its scan hop missed hold by 35 ps at FF (runs/fault_repair.rst).
 ifeq ($(GRADE),112)
-ECO_NEIGHBOURS := $(call eco_neighbour,0,u_sequencer.count[2]$$_DFFE_PP_) \
+ECO_NEIGHBOURS := $(call eco_neighbour,0,u_sequencer.drain_cycles[0]$$_DFFE_PP_) \
   $(call eco_neighbour,1,u_stop.fill[1]$$_DFF_P_) \
-  $(call eco_neighbour,2,u_sequencer.tag_line[3][2]$$_DFF_P_) \
-  $(call eco_neighbour,3,u_stop.clear_counters$$_DFF_P_) \
+  $(call eco_neighbour,2,u_sequencer.move_point[0]$$_DFF_P_) \
+  $(call eco_neighbour,3,u_sequencer.point[0]$$_DFFE_PP_) \
   $(call eco_neighbour,4,u_accumulator.old_count[5]$$_DFFE_PP_) \
-  $(call eco_neighbour,5,u_front.u_counters.eye_bits[17]$$_DFF_P_) \
+  $(call eco_neighbour,5,u_stop.select_kind[2]$$_DFF_P_) \
   $(call eco_neighbour,6,u_sequencer.tag_line[0][14]$$_DFF_P_) \
   $(call eco_neighbour,7,u_accumulator.old_count[35]$$_DFFE_PP_)
 endif

@@ -16,15 +16,14 @@ def = "$eco/layout/eco.def"
 gds = "$eco/layout/eco.gds"
 
 # The new registers join clock leaves of the base. The cells listed by name are the ones that the netlist
-# change took out of the frozen base (build/eco/layout/eco.log lists them): eleven gates.
+# change took out of the frozen base (build/eco/layout/eco.log lists them): six gates.
 [frozen]
 start = "$base/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
   "g_lane*.u_lane.u_stop.overflow*",
-  "_105120_", "_107301_", "_107302_", "_107307_", "_107320_", "_113914_", "_113920_", "_117552_", "_117553_",
-  "_119055_", "_120919_"
+  "_108303_", "_110633_", "_114594_", "_114596_", "_115717_", "_116202_"
 ]
 reason = "the sticky overflow registers are new sinks of existing leaves; the gates they replace and the repair and hold buffers on rewired nets are removed. Signals stay on M2 to M7, so V7 to M9 carry the power grid alone and must stay as they were"
 
