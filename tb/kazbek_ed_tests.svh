@@ -1068,13 +1068,15 @@
       end
     end
     read_one(2, 3, 0, word);
-    slip_under_masks();
+    slip_under_masks(0);
+    slip_under_masks(4);
   endtask
 
   // A slip of PRBS31 under masks of 4 to 72 bits. The link errors that a lane counts after the slip
   // cover the words before the one at which it left LOCKED, and that word must be the bad word of the
   // block rule at some block phase, within twice the block less a word. The lane then seeds again.
-  task automatic slip_under_masks();
+  // The sizes move by rotation lanes, so that over two slips every lane sees a partial mask.
+  task automatic slip_under_masks(int rotation);
     int          mask_sizes [8];
     logic [7:0]  lanes;
     logic [71:0] masks [LANES];
@@ -1086,7 +1088,7 @@
 
     for (int lane = 0; lane < LANES; lane++) begin
       int bits;
-      bits = mask_sizes[lane % 8];
+      bits = mask_sizes[(lane + rotation) % 8];
       masks[lane] = (bits == 72) ? '1 : random_flips(bits);
       void'(write_config(3, lane, 1, masks[lane][63:0]));
       void'(write_config(3, lane, 2, 64'(masks[lane][71:64])));
@@ -1124,7 +1126,7 @@
       int     left;
       longint covered;
       bit     ruled;
-      bits = mask_sizes[lane % 8];
+      bits = mask_sizes[(lane + rotation) % 8];
       blocks = sync_block_words(bits);
       covered = 0;
       left = 0;
