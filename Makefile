@@ -168,7 +168,9 @@ gating_sources_kazbek_sweep_sequencer := kazbek_pkg kazbek_clock_gate kazbek_swe
 gating_clocks = $(if $(filter kazbek_async_fifo,$(1)),write_clk read_clk,clk)
 gating_control = $(if $(filter kazbek_async_fifo,$(1)),off,on)
 
-# The parser gained a test_mode input for its gates, so its golden gets the same input, unused.
+# The parser gained a test_mode input for its gates, so its golden gets the same input, unused. Its later
+# repair, which issues nothing on the lane bus in a cycle of link reset, goes into the golden as well, so
+# that the proof still shows the gating alone.
 $(GATING_DIR)/golden/rtl/%.sv:
 	@mkdir -p $(@D)
 	git show $(GATING_BASE):rtl/$*.sv > $@
@@ -176,8 +178,11 @@ $(GATING_DIR)/golden/rtl/%.sv:
 $(GATING_DIR)/golden/rtl/kazbek_packet_parser.sv:
 	@mkdir -p $(@D)
 	git show $(GATING_BASE):rtl/kazbek_packet_parser.sv \
-	  | sed 's/^  input  logic                link_reset,$$/&\n  input  logic                test_mode,/' > $@
+	  | sed -e 's/^  input  logic                link_reset,$$/&\n  input  logic                test_mode,/' \
+	    -e 's/^\(  assign request_accept = (state == BUS_ISSUE) & bus_grant & request_ready\);$$/\1 \& ~link_reset;/' \
+	    -e 's/^\(    request.valid = (state == BUS_ISSUE) & bus_grant\);$$/\1 \& ~link_reset;/' > $@
 	@grep -q 'test_mode' $@
+	@test $$(grep -c '& ~link_reset;$$' $@) -eq 2
 
 # one proof folder: $(call gating_proof,FOLDER,TOP,SOURCE_FOLDER)
 define gating_proof

@@ -894,6 +894,9 @@
           contours.other.push_back(later[word]);
         end
         wait_packet(send_custom(beats, contours));
+
+        // fit done may rise a cycle after fit active falls, so it is judged from a later read
+        global_state(state);
         ran = 1;
         for (int word = 0; word < CONTOUR_WORDS; word++) begin
           if (contours.got.size() != CONTOUR_WORDS + 1 || contours.got[word + 1] !== later[word]) begin
