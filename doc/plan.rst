@@ -398,13 +398,15 @@ design file, mode constraints, limits and sign-off configurations
 ``signoff/kazbek_ed_112g.limits.toml``, ``signoff/kazbek_ed_112g.toml``
 and ``signoff/kazbek_ed_112g_eco.toml``), and with layout settings and
 steps of its own (``flow/g112``), so that the released grade builds the
-same netlists and layouts as before. Its clock tree stage adds two steps
-after the lane trim. A lane's front gate may be fed through one more
-buffer (BUFx2 to BUFx12f, or none), chosen lane by lane for the least
-scatter of the lanes' mean arrivals at SS and FF together; then the
-``clk_main`` leaf buffers more than 8 ps ahead of the median leaf at SS
-are made a size smaller while they stay ahead of it and within the slew
-aim. Its late change is made by the same ECO script on the grade's routed
+same netlists and layouts as with the released settings. Its clock tree
+stage adds three steps after the lane trim. A lane's front gate may be fed
+through one more buffer (BUFx2 to BUFx12f, or none), chosen lane by lane
+for the least scatter of the lanes' mean arrivals at SS and FF together;
+then the ``clk_main`` leaf buffers more than 8 ps ahead of the median leaf
+at SS are made a size smaller while they stay ahead of it and within the
+slew aim; then the root buffer becomes a ``BUFx16f`` RVT, which delays the
+whole tree by about 4 ps at SS and nothing at FF, so that the grade's mean
+arrivals meet the released grade's at every corner. Its late change is made by the same ECO script on the grade's routed
 base, with scan neighbours from the grade's own tree, and the change's own
 cells on paths with under 25 ps of setup slack take the SLVT cell of the
 same function and size after routing.
