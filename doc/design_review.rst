@@ -284,8 +284,11 @@ their plusargs (``+test=NAME``).
      - The grade's constraints, settings and steps live in files of their
        own (``constraints/g112``, ``flow/g112``); the shared stage scripts
        only run step lists that are empty for the released grade. The RTL
-       is unchanged.
+       is shared, so a repair of it renews both grades' layouts, removed-gate
+       lists and recorded rows together.
      - The released configurations' netlists and layouts rebuilt byte for
-       byte equal to release 1.2's (``runs/grade_112g.rst``, Released
-       grade unchanged); their whole runs in ``make signoff`` with the
-       record check
+       byte equal to release 1.2's while only the grade's files changed
+       (``runs/grade_112g.rst``, Released grade unchanged); after the RTL
+       repair, the recorded whole runs of all four configurations
+       (``runs/fault_repair.rst``) and the record check of the next
+       ``make signoff``

@@ -170,7 +170,7 @@ without their driving cell, so that no arc includes the block's test
 driver on ``clk_main``. Port delays and loads do not enter the models. The
 block's derates do (5% on cells and wires, 10% on the SRAMs): without
 them, setup and hold at the PHY inputs came out 25 and 29 ps smaller at
-SS. Its clock uncertainty enters the minimum period only (657.7 ps for
+SS. Its clock uncertainty enters the minimum period only (635.5 ps for
 ``clk_main`` at SS, of which 20 ps is the uncertainty), so the top can apply its own
 uncertainty to the port checks. ``scan_en`` was left free while the views
 were written, so the scan inputs have their checks against their clock,
@@ -184,32 +184,30 @@ and ``scan_en`` and ``test_mode`` have no arcs at all.
      - TT
      - FF
    * - ``clk_main`` insertion, base
-     - 234 to 353
-     - 180 to 272
-     - 149 to 227
+     - 226 to 346
+     - 172 to 258
+     - 142 to 216
    * - ``clk_main`` minimum period, base
-     - 657.7
-     - 462.2
-     - 383.7
+     - 635.5
+     - 456.7
+     - 364.5
    * - ``clk_main`` minimum period, late change
-     - 657.7
-     - 469.2
-     - 388.3
+     - 635.5
+     - 458.3
+     - 365.8
    * - ``clk_fabric`` insertion, both
-     - 186 to 209
-     - 142 to 161
-     - 117 to 135
+     - 206 to 244
+     - 158 to 185
+     - 132 to 153
    * - ``clk_fabric`` minimum period, both
-     - 925.6
-     - 638.2
-     - 483.9
+     - 732.5
+     - 519.4
+     - 401.4
 
-The figures come from the views of the balanced clock tree (``runs/handoff.rst``,
-Balanced clock tree). The late change's insertion is the base's within
-0.1 ps. The shortest insertion is that of the SRAM clock gates, which hang
-two tree levels above the register leaves. At SS both revisions' minimum
-period is set by the fit engine's divider, whose launch and capture lie
-on different branches of the tree.
+The figures come from the views of the repaired RTL's layouts (``make
+handoff``, ``runs/fault_repair.rst``). The late change's insertion is the
+base's within 0.1 ps. The shortest insertion is that of the SRAM clock
+gates, which hang two tree levels above the register leaves.
 
 Every check and clock-to-output arc counts from the block's clock pin and
 includes this insertion. The views give the insertion as clock tree path
@@ -328,11 +326,12 @@ For example, chain 1 in the base and in the late change, which adds lane
 .. code-block:: text
 
    # chain scan_in scan_out clock flops inversions inverted first last
-   1 scan_in[1] scan_out[1] clk_main 1022 1022 no g_lane\[0\].u_lane.u_accumulator.sum_count\[40\]$_DFFE_PP_ g_lane\[0\].u_lane.u_stop.response_out\[62\]$_DFF_P_
-   1 scan_in[1] scan_out[1] clk_main 1023 1023 yes g_lane\[0\].u_lane.u_accumulator.sum_count\[40\]$_DFFE_PP_ g_lane\[0\].u_lane.u_stop.response_out\[62\]$_DFF_P_
+   1 scan_in[1] scan_out[1] clk_main 1028 1028 no g_lane\[0\].u_lane.u_accumulator.sum_count\[43\]$_DFFE_PP_ g_lane\[0\].u_lane.u_stop.response_out\[49\]$_DFF_P_
+   1 scan_in[1] scan_out[1] clk_main 1029 1029 yes g_lane\[0\].u_lane.u_accumulator.sum_count\[43\]$_DFFE_PP_ g_lane\[0\].u_lane.u_stop.response_out\[49\]$_DFF_P_
 
-The late change puts its 8 flops on chains 1, 2, 4, 6, 8, 10, 12 and 13,
-one each, so those chains are one flop longer and change polarity. The
+The late change puts its 8 flops on chains 1, 3, 6, 7, 8, 10 and 13
+(chain 13 takes two), so those chains are one or two flops longer and
+chains 1, 3, 6, 7, 8 and 10 change polarity. The
 file, not this description, gives the lengths.
 
 ``scripts/write_scan_chains.tcl`` writes the file from the routed database.
@@ -370,7 +369,7 @@ TT and FF. A copy of the base views with a pin moved, a minimum period of
 999 ps and a mean arrival 999 ps at SS must fail that check on exactly
 those three.
 
-.. list-table:: The 112 Gb/s grade's views (ps, sharp input edge; commit 4fcdc6a)
+.. list-table:: The 112 Gb/s grade's views (ps, sharp input edge; make GRADE=112 handoff)
    :header-rows: 1
 
    * - Figure
@@ -378,50 +377,51 @@ those three.
      - TT
      - FF
    * - ``clk_main`` insertion, base
-     - 239 to 348
-     - 182 to 265
-     - 151 to 223
+     - 233 to 348
+     - 179 to 259
+     - 149 to 221
    * - ``clk_main`` minimum period, base
-     - 607.5
-     - 434.5
-     - 358.9
+     - 601.8
+     - 436.4
+     - 362.3
    * - ``clk_main`` minimum period, late change
-     - 615.3
-     - 437.5
-     - 358.9
+     - 613.5
+     - 438.5
+     - 362.2
    * - ``clk_fabric`` insertion, both
-     - 194 to 215
-     - 150 to 167
-     - 125 to 140
+     - 195 to 229
+     - 151 to 174
+     - 126 to 144
    * - ``clk_fabric`` minimum period, both
-     - 785.9
-     - 555.8
-     - 430.6
+     - 831.6
+     - 592.7
+     - 459.7
    * - ``clk_main`` mean arrival, all registers (released grade)
-     - 347.4 (347.4)
-     - 262.7 (263.0)
-     - 215.4, late change 215.5 (215.5)
+     - 314.8 (316.6)
+     - 239.6, late change 239.7 (239.4)
+     - 197.7 (195.8)
    * - ``clk_main`` mean arrival, PHY registers (released grade)
-     - 351.2, late change 351.3 (348.1)
-     - 266.2 (263.9)
-     - 218.9 (216.8)
+     - 313.5 (317.2)
+     - 238.8 (239.9)
+     - 197.3 (196.2)
    * - ``clk_fabric`` mean arrival (released grade)
-     - 230.8 (222.0)
-     - 174.6 (167.9)
-     - 142.6 (137.6)
+     - 227.2 (241.0)
+     - 172.5 (182.7)
+     - 141.7 (149.5)
 
-The delivered constraints of the grade name their own reference pins and
-means, which lie within 0.3 ps of the released ones on ``clk_main``, so a
-top that applies the grade's SDC keeps its PHY budgets. The PHY registers
-themselves arrive 2.1 to 3.2 ps later than in the released grade, within
-the 5 ps that the drop-in allows: a top that times its PHY paths with the
-released views and has less than 3.2 ps of hold margin left at the PHY
-inputs (minimum input delay zero) must time them again with the grade's
-views, and one with less than 3.2 ps of setup margin at the PHY outputs
-likewise. ``clk_fabric`` arrives 8.8, 6.7 and 5.0 ps later at SS, TT and
-FF than in the released grade; the packet ports' budgets count from its
-own mean, as the delivered SDC gives it, and the top must time the packet
-interface with the grade's views. The late change puts its eight flops on
-chains 1, 3, 6, 9, 10, 13 and 15 of its own layout (chain 6 takes two),
-whose descriptions give the lengths: 1,027 to 1,933 flops in both
-revisions.
+The grade's root buffer is a ``BUFx16f`` RVT cell where the released
+grade has a ``BUFx24`` LVT, which keeps its mean arrivals on the released
+ones at every corner. The delivered constraints of the grade name their own
+reference pins and means, which lie within 1.9 ps of the released ones on
+``clk_main``, so a top that applies the grade's SDC keeps its PHY budgets.
+The PHY registers themselves arrive 3.7 ps earlier at SS, 1.1 ps earlier
+at TT and 1.1 ps later at FF than in the released grade, within the 5 ps
+that the drop-in allows: a top that times its PHY paths with the released
+views and has less than 3.7 ps of setup or hold margin left on one of them
+must time it again with the grade's views. ``clk_fabric`` arrives 13.8,
+10.2 and 7.8 ps earlier at SS, TT and FF than in the released grade; the
+packet ports' budgets count from its own mean, as the delivered SDC gives
+it, and the top must time the packet interface with the grade's views. The
+late change puts its eight flops on chains 1, 3, 5, 7, 9, 11, 12 and 15 of
+its own layout, one each, and the descriptions give the lengths: 1,035 to
+1,903 flops in both revisions (1,027 to 1,954 in the released grade).

@@ -1,19 +1,19 @@
 name,figure,value
 kazbek_ed,bench_bin_update_cycles,8
 kazbek_ed,bench_compared_pct,100
-kazbek_ed,cell_area_um2,15458.2
+kazbek_ed,cell_area_um2,15577.7
 kazbek_ed,core_area_um2,43133.5
 kazbek_ed,die_area_um2,43133.5
 kazbek_ed,excepted_endpoints,624
 kazbek_ed,exceptions,8
-kazbek_ed,hold_slack_ns,0.009479
+kazbek_ed,hold_slack_ns,0.007848
 kazbek_ed,max_delays_ns,0.6776
 kazbek_ed,period_ns,0.6776
-kazbek_ed,power_mw,123.232
-kazbek_ed,setup_slack_ns,0.027003
-kazbek_ed,synth_cells,80380
-kazbek_ed,timed_endpoints,93884
-kazbek_ed,wire_length_um,569604
+kazbek_ed,power_mw,125.561
+kazbek_ed,setup_slack_ns,0.048756
+kazbek_ed,synth_cells,80414
+kazbek_ed,timed_endpoints,94236
+kazbek_ed,wire_length_um,572038
 kazbek_ed_112g,bench_bin_update_cycles,8
 kazbek_ed_112g,bench_compared_pct,100
 kazbek_ed_112g,cell_area_um2,15498.4
@@ -47,17 +47,17 @@ kazbek_ed_112g_eco,timed_endpoints,93916
 kazbek_ed_112g_eco,wire_length_um,576858
 kazbek_ed_eco,bench_bin_update_cycles,8
 kazbek_ed_eco,bench_compared_pct,100
-kazbek_ed_eco,cell_area_um2,15466.7
+kazbek_ed_eco,cell_area_um2,15585.7
 kazbek_ed_eco,core_area_um2,43133.5
 kazbek_ed_eco,die_area_um2,43133.5
-kazbek_ed_eco,eco_cells,78
+kazbek_ed_eco,eco_cells,68
 kazbek_ed_eco,excepted_endpoints,624
 kazbek_ed_eco,exceptions,8
-kazbek_ed_eco,hold_slack_ns,0.009479
+kazbek_ed_eco,hold_slack_ns,0.007848
 kazbek_ed_eco,max_delays_ns,0.6776
 kazbek_ed_eco,period_ns,0.6776
-kazbek_ed_eco,power_mw,123.253
-kazbek_ed_eco,setup_slack_ns,0.027037
-kazbek_ed_eco,synth_cells,80134
-kazbek_ed_eco,timed_endpoints,93916
-kazbek_ed_eco,wire_length_um,570896
+kazbek_ed_eco,power_mw,125.582
+kazbek_ed_eco,setup_slack_ns,0.047619
+kazbek_ed_eco,synth_cells,80629
+kazbek_ed_eco,timed_endpoints,94268
+kazbek_ed_eco,wire_length_um,573323
