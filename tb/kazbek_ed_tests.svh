@@ -515,6 +515,18 @@
   task automatic test_lane_config();
     logic [7:0]  enabled;
     logic [63:0] control;
+
+    // every mask bit of every lane written both ways and read back, so that no stuck bit hides behind
+    // the random rounds
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(write_config(3, lane, 1, pattern ? 64'haaaa_aaaa_aaaa_aaaa : 64'h5555_5555_5555_5555));
+        void'(write_config(3, lane, 2, pattern ? 64'haa : 64'h55));
+        void'(read_request(3, lane, 0, 4));
+      end
+      wait_idle();
+    end
+
     for (int round = 0; round < 3; round++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         void'(write_config(3, lane, 1, {$urandom, $urandom}));
