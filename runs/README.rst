@@ -175,3 +175,14 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0 (global route)
      - 0
      - 30,604 base
+   * - `RTL repair: resets, fit, loss of sync, declaration <fault_repair.rst>`_
+     - four RTL faults mended, each with a test that failed before; both grades laid out again by the same
+       flow (the grade with an RVT root buffer), the late change made again on each; recorded whole runs
+       of all four configurations: PASS; own checks of make signoff pass from a clean checkout; more clock
+       targets open as listed. Slack in this row is the released grade's, against 677.6 ps
+     - +48.8 base, +47.6 change (sign-off)
+     - 0
+     - +7.8 at FF (sign-off)
+     - 0 (global route)
+     - 0
+     - 30,683 base

@@ -16,35 +16,35 @@ kazbek_ed,timed_endpoints,94236
 kazbek_ed,wire_length_um,572038
 kazbek_ed_112g,bench_bin_update_cycles,8
 kazbek_ed_112g,bench_compared_pct,100
-kazbek_ed_112g,cell_area_um2,15498.4
+kazbek_ed_112g,cell_area_um2,15560.7
 kazbek_ed_112g,core_area_um2,43133.5
 kazbek_ed_112g,die_area_um2,43133.5
 kazbek_ed_112g,excepted_endpoints,624
 kazbek_ed_112g,exceptions,8
-kazbek_ed_112g,hold_slack_ns,0.009188
+kazbek_ed_112g,hold_slack_ns,0.009247
 kazbek_ed_112g,max_delays_ns,0.6428
 kazbek_ed_112g,period_ns,0.6428
-kazbek_ed_112g,power_mw,127.777
-kazbek_ed_112g,setup_slack_ns,0.048168
-kazbek_ed_112g,synth_cells,80161
-kazbek_ed_112g,timed_endpoints,93884
-kazbek_ed_112g,wire_length_um,575522
+kazbek_ed_112g,power_mw,127.446
+kazbek_ed_112g,setup_slack_ns,0.044403
+kazbek_ed_112g,synth_cells,80712
+kazbek_ed_112g,timed_endpoints,94236
+kazbek_ed_112g,wire_length_um,583013
 kazbek_ed_112g_eco,bench_bin_update_cycles,8
 kazbek_ed_112g_eco,bench_compared_pct,100
-kazbek_ed_112g_eco,cell_area_um2,15506.5
+kazbek_ed_112g_eco,cell_area_um2,15568.6
 kazbek_ed_112g_eco,core_area_um2,43133.5
 kazbek_ed_112g_eco,die_area_um2,43133.5
-kazbek_ed_112g_eco,eco_cells,75
+kazbek_ed_112g_eco,eco_cells,71
 kazbek_ed_112g_eco,excepted_endpoints,624
 kazbek_ed_112g_eco,exceptions,8
-kazbek_ed_112g_eco,hold_slack_ns,0.009188
+kazbek_ed_112g_eco,hold_slack_ns,0.009246
 kazbek_ed_112g_eco,max_delays_ns,0.6428
 kazbek_ed_112g_eco,period_ns,0.6428
-kazbek_ed_112g_eco,power_mw,127.799
-kazbek_ed_112g_eco,setup_slack_ns,0.035027
-kazbek_ed_112g_eco,synth_cells,80236
-kazbek_ed_112g_eco,timed_endpoints,93916
-kazbek_ed_112g_eco,wire_length_um,576858
+kazbek_ed_112g_eco,power_mw,127.468
+kazbek_ed_112g_eco,setup_slack_ns,0.0387
+kazbek_ed_112g_eco,synth_cells,80767
+kazbek_ed_112g_eco,timed_endpoints,94268
+kazbek_ed_112g_eco,wire_length_um,584266
 kazbek_ed_eco,bench_bin_update_cycles,8
 kazbek_ed_eco,bench_compared_pct,100
 kazbek_ed_eco,cell_area_um2,15585.7
