@@ -281,7 +281,8 @@ takes no record in a release run::
 
 Release 1.3, the same ``make signoff`` with ``SIGNOFF_FLAGS=--release`` against the recorded rows, has not
 been run. ``make ci`` passed through ``.ci/run`` on another fresh clone of ``7a1e22b`` in 29 minutes (13 of
-13 steps of the released grade, 6 of 6 of the grade).
+13 steps of the released grade, 6 of 6 of the grade), and on one of ``09064ac``, which adds the mask check
+to the testbench, in 26 minutes.
 
 The first record run of the grade's base was killed by the kernel for lack of memory 9 minutes in, when
 two whole runs, CI and the clean checkout's hand-off checks ran side by side and the machine reached 46 of
