@@ -237,6 +237,11 @@ in ``runs/signoff.csv``::
      - \-
      - 71 cells added, 8 removed, frozen items unchanged
 
+On the grade's layouts, ``make GRADE=112 path-classes`` reads each path class of the plan by sign-off and
+by the flow: the fit divider keeps +61.4 ps (+59.5 by the flow), the link error counters +60.1, the bin add
++44.4 (+38.7 on the late change), the admission test +61.8 (+40.7 on the late change) and the carry into
+``sum_flag`` +61.0 (+56.8 by the flow) on the late change.
+
 Before the first of these, a whole run of the released base (``make signoff-base``, 5 jobs, 60 minutes)
 passed every check but the record, whose setup figure had moved with the new layout (+48.8 ps against the
 recorded +27.0)::
