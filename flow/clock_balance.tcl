@@ -3,8 +3,17 @@
 # The builder's east branch point drives 11 tree cells over more than half the core, so the far ones arrive 30
 # to 45 ps after the rest, while the small middle branch arrives about 20 ps early. An overloaded branch point
 # is split in two by x, each half driven from the centre of its loads. Then, from the root down, a subtree
-# that is a step or more ahead of the latest leaf subtree is fed through one more buffer, the one that brings
-# its mean arrival closest to that aim without passing it.
+# (of a tree buffer or a clock gate) that is a step or more ahead of the latest leaf subtree is slowed by
+# whichever brings its mean arrival closest to that aim without passing it: its own buffer made a size or
+# more smaller, as long as the clock slew at its loads stays within the tree's aim, or one more buffer ahead
+# of it. A whole buffer adds 15 to 28 ps at SS; where a subtree near the root was less than that ahead,
+# delays went to many small subtrees further down instead, and left the registers more spread than the
+# builder had (46.8 ps against 37.9, by the tree stage's estimate, on the netlist of the lock-check repair).
+# A smaller buffer adds a few ps a size.
+# Before the aim is taken, a subtree that is a step or more behind the median register and is fed through
+# buffers of its own (which drive nothing else) has those buffers made a size larger, while each size makes
+# it a ps or more earlier and keeps it behind the median: the builder fed the counters' snapshot gates of
+# the two end lanes through a BUFx8 each, and they arrived 15 to 24 ps behind the median and set the aim.
 
 proc tree_cell {inst} {
   set master [[$inst getMaster] getName]
@@ -114,22 +123,28 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc subtree_means {level} {
+# buffers' subtrees, and with gates given, clock gates' subtrees too
+proc subtree_means {level {gates 0}} {
   global below depth clock_balance_registers
   set means [dict create]
   dict for {cell pins} $below {
+    set master [[$cell getMaster] getName]
     if {[dict get $depth $cell] == $level && [llength $pins] >= $clock_balance_registers
-        && [string match BUF* [[$cell getMaster] getName]]} {
+        && ([string match BUF* $master] || ($gates && [string match ICG* $master]))} {
       dict set means $cell [mean_arrival $pins]
     }
   }
   return $means
 }
 
-# one more buffer ahead of a tree buffer's input, and its removal
+# one more buffer ahead of a tree cell's clock input, and its removal
+proc clock_input {cell} {
+  return [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+}
+
 proc add_delay {cell buffer name} {
   set block [ord::get_db_block]
-  set input [$cell findITerm A]
+  set input [clock_input $cell]
   set net [$input getNet]
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
   set inner [odb::dbNet_create $block clknet_$name]
@@ -144,7 +159,7 @@ proc add_delay {cell buffer name} {
 }
 
 proc drop_delay {cell delay} {
-  set input [$cell findITerm A]
+  set input [clock_input $cell]
   set net [[$delay findITerm A] getNet]
   set inner [$input getNet]
   $input disconnect
@@ -155,13 +170,100 @@ proc drop_delay {cell delay} {
   $input connect $net
 }
 
+# a cell's worst clock slew at the pins that it drives
+proc load_slew {cell} {
+  set worst 0.0
+  foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+# late subtrees made earlier, from the root down, through the buffers that feed them alone
+proc feeding_buffers {cell} {
+  set buffers {}
+  while {1} {
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![tree_cell [$driver getInst]] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set loads 0
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    set cell [$driver getInst]
+    lappend buffers $cell
+  }
+  return $buffers
+}
+
+lassign [subtrees clk_main] below depth
+set registers {}
+dict for {cell pins} $below {
+  if {[dict get $depth $cell] == 0} {
+    lappend registers {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
+  }
+}
+set median [lindex [lsort -real $registers] [expr {[llength $registers] / 2}]]
+set sped 0
+set seen [dict create]
+foreach level [lsort -integer -unique [dict values $depth]] {
+  dict for {cell pins} $below {
+    if {[dict get $depth $cell] != $level || [llength $pins] < $clock_balance_registers} {
+      continue
+    }
+    set mean [mean_arrival $pins]
+    if {$mean - $median < $clock_balance_step} {
+      continue
+    }
+    foreach buffer [feeding_buffers $cell] {
+      if {[dict exists $seen $buffer]} {
+        continue
+      }
+      dict set seen $buffer 1
+      while {1} {
+        set own [[$buffer getMaster] getName]
+        set rung [lsearch -exact $clock_buffers $own]
+        if {$rung < 0 || $rung + 1 >= [llength $clock_buffers]} {
+          break
+        }
+        set larger [lindex $clock_buffers [expr {$rung + 1}]]
+        $buffer swapMaster [[ord::get_db] findMaster $larger]
+        estimate_parasitics -placement
+        set moved [mean_arrival $pins]
+        if {$moved > $mean - 1.0 || $moved < $median} {
+          $buffer swapMaster [[ord::get_db] findMaster $own]
+          estimate_parasitics -placement
+          break
+        }
+        utl::report [format "%s, %d registers %.1f ps behind the median: %s made %s, %.1f -> %.1f ps" [$cell getName] \
+                       [llength $pins] [expr {$mean - $median}] [$buffer getName] $larger $mean $moved]
+        set mean $moved
+        incr sped
+      }
+    }
+  }
+}
+utl::report [format "clk_main balance: median register %.1f ps, %d buffers made larger for late subtrees" $median $sped]
+
 # delays, from the root down
 lassign [subtrees clk_main] below depth
 set aim [tcl::mathfunc::max {*}[dict values [subtree_means $clock_balance_aim_depth]]]
 utl::report [format "clk_main balance: aim %.1f ps, the latest subtree at depth %d" $aim $clock_balance_aim_depth]
 set delayed 0
+set resized 0
+set balance_ladder [list $clock_root_buffer {*}[lreverse $clock_buffers]]
 for {set level 1} {$level <= $clock_balance_depth} {incr level} {
-  dict for {cell mean} [subtree_means $level] {
+  dict for {cell mean} [subtree_means $level 1] {
     set start $mean
     set front $cell
     set added {}
@@ -176,7 +278,31 @@ for {set level 1} {$level <= $clock_balance_depth} {incr level} {
         }
         drop_delay $front $delay
       }
+      # the subtree's own buffer, smaller, before any buffer is added ahead of it
+      set own [[$cell getMaster] getName]
+      set rung [lsearch -exact $balance_ladder $own]
+      if {[llength $added] == 0 && $rung >= 0} {
+        foreach smaller [lrange $balance_ladder [expr {$rung + 1}] end] {
+          $cell swapMaster [[ord::get_db] findMaster $smaller]
+          estimate_parasitics -placement
+          set moved [mean_arrival [dict get $below $cell]]
+          if {$moved > $mean && $moved <= $aim + $clock_balance_tolerance && [load_slew $cell] <= $clock_max_slew
+              && ($best eq "" || $moved > [lindex $best 1])} {
+            set best [list resize $moved $smaller]
+          }
+        }
+        $cell swapMaster [[ord::get_db] findMaster $own]
+        estimate_parasitics -placement
+      }
       if {$best eq ""} {
+        break
+      }
+      if {[lindex $best 0] eq "resize"} {
+        lassign $best - moved smaller
+        $cell swapMaster [[ord::get_db] findMaster $smaller]
+        lappend added "$own made $smaller"
+        set mean $moved
+        incr resized
         break
       }
       lassign $best buffer moved
@@ -192,6 +318,6 @@ for {set level 1} {$level <= $clock_balance_depth} {incr level} {
     }
   }
 }
-utl::report "clk_main balance: $delayed buffers added"
+utl::report "clk_main balance: $delayed buffers added, $resized tree buffers made smaller"
 detailed_placement
 estimate_parasitics -placement

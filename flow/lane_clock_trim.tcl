@@ -4,6 +4,11 @@
 # the eight gated branches only to within 10 to 30 ps of each other. The buffers right behind an early lane's
 # gate are therefore made smaller, one step at a time, until the lane's mean arrival comes within the
 # tolerance of the latest lane, or every next step would overshoot it or break the clock slew aim.
+# A step of one buffer alone slows only its branch: on the 112 Gb/s grade's tree of the lock-check repair
+# two such steps left the branches behind lane 5's gate 25 ps apart (by the tree stage's estimate), and that
+# lane's late leaves set the grade's skew. A step is therefore kept only while the mean arrivals of the
+# branches behind the gate stay within lane_branch_spread (ps) of each other, or no further apart than
+# before the trim.
 
 proc lane_arrival {lane} {
   set total 0.0
@@ -41,6 +46,22 @@ proc worst_load_slew {insts} {
     }
   }
   return $worst
+}
+
+# spread of the mean register arrivals of the branches behind a gate (the cells it drives), by the balance's
+# map of registers below each tree cell
+proc branch_spread {insts} {
+  global below
+  set means {}
+  foreach inst $insts {
+    if {[dict exists $below $inst]} {
+      lappend means [mean_arrival [dict get $below $inst]]
+    }
+  }
+  if {[llength $means] < 2} {
+    return 0.0
+  }
+  return [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 }
 
 set trim_ladder [list $clock_root_buffer {*}[lreverse $clock_buffers]]
@@ -99,6 +120,7 @@ proc ladder_step {insts} {
 # All the buffers behind the gate are stepped together while that fits, then one at a time for the rest.
 dict for {lane arrival} $arrivals {
   set loads [gate_loads $lane]
+  set branch_limit [expr {max($lane_branch_spread, [branch_spread $loads])}]
   while {$latest - $arrival > $lane_trim_tolerance} {
     set kept 0
     foreach step [list [ladder_step $loads] {*}[lmap inst $loads {ladder_step [list $inst]}]] {
@@ -110,7 +132,8 @@ dict for {lane arrival} $arrivals {
       }
       estimate_parasitics -placement
       set trimmed [lane_arrival $lane]
-      if {$trimmed <= $latest + $lane_trim_tolerance && [worst_load_slew $loads] <= $clock_max_slew} {
+      if {$trimmed <= $latest + $lane_trim_tolerance && [worst_load_slew $loads] <= $clock_max_slew
+          && [branch_spread $loads] <= $branch_limit} {
         set arrival $trimmed
         set kept 1
         break

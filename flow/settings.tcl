@@ -119,6 +119,8 @@ set clock_balance_stages 3
 set clock_balance_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # The lanes' PHY input registers are trimmed to this spread (ps) of their mean clock arrivals, at the slow corner.
 set lane_trim_tolerance 2.0
+# The branches behind a lane's front gate are kept within this spread (ps) of each other by the trim.
+set lane_branch_spread 8.0
 # A lane later than the earliest by more than this (ps) has its front gate fed one tree level higher first.
 # After the balance the lanes lie within 15 ps, and a lift makes a lane 35 to 55 ps earlier, which the trim
 # then cannot take back, so only a lane a whole stage behind is lifted.
