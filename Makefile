@@ -854,19 +854,28 @@ ECO_NEIGHBOURS := $(call eco_neighbour,0,u_stop.clear_counters$$_DFF_P_) \
 # router hangs the lane's new register on, and so does the register behind it. A neighbour moves the new
 # register, and with it the net it hangs on, so they were found by trial changes on the grade's routed
 # layout: behind lane 5's former neighbour its register hung on a net of the tree's fifth level, 80 ps
-# early, and its scan hop missed hold by 35 ps at FF (runs/fault_repair.rst).
+# early, and its scan hop missed hold by 35 ps at FF (runs/fault_repair.rst). On the layout of the evened
+# tree lane 1's register hung on a net above its neighbour's leaf, 15 ps early, with 2.2 ps of hold left
+# on its hop out, and lane 5's on the leaf beside its neighbour's (8.0 ps), so both now follow a register
+# of the leaf they land on (runs/clock_targets.rst).
 ifeq ($(GRADE),112)
 ECO_NEIGHBOURS := $(call eco_neighbour,0,u_sequencer.drain_cycles[0]$$_DFFE_PP_) \
-  $(call eco_neighbour,1,u_stop.fill[1]$$_DFF_P_) \
+  $(call eco_neighbour,1,u_front.u_counters.eye_bits[44]$$_DFF_P_) \
   $(call eco_neighbour,2,u_sequencer.move_point[0]$$_DFF_P_) \
   $(call eco_neighbour,3,u_sequencer.point[0]$$_DFFE_PP_) \
   $(call eco_neighbour,4,u_accumulator.old_count[5]$$_DFFE_PP_) \
-  $(call eco_neighbour,5,u_stop.select_kind[2]$$_DFF_P_) \
+  $(call eco_neighbour,5,u_front.u_counters.link_errors[34]$$_DFF_P_) \
   $(call eco_neighbour,6,u_sequencer.tag_line[0][14]$$_DFF_P_) \
   $(call eco_neighbour,7,u_accumulator.old_count[35]$$_DFFE_PP_)
 endif
 
-$(ECO_DIR)/target.v: $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_BASE) scripts/eco_netlist.py
+# The neighbour list is an input of the target netlist, written again only when it changes.
+$(ECO_DIR)/neighbours.txt: FORCE
+	@mkdir -p $(ECO_DIR)
+	@printf '%s\n' $(ECO_NEIGHBOURS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/target.v: $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_BASE) scripts/eco_netlist.py $(ECO_DIR)/neighbours.txt
 	python3 scripts/eco_netlist.py $(ECO_SYNTH_DIR)/kazbek_ed.v $(ECO_BASE:.odb=.v) $@ $(ECO_NEIGHBOURS)
 
 $(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def &: $(ECO_DIR)/target.v $(ECO_BASE) flow/eco.tcl $(FLOW_SHARED) $(CONSTRAINTS)

@@ -18,14 +18,14 @@ gds = "$eco/layout/eco.gds"
 
 # The new registers join clock leaves of the base. The cells listed by name are the ones that the netlist
 # change took out of the grade's frozen base (build/g112/eco/layout/eco.removed.txt lists them): six gates
-# and two hold buffers.
+# and one hold buffer.
 [frozen]
 start = "$base/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
   "g_lane*.u_lane.u_stop.overflow*",
-  "_106156_", "_108276_", "_114054_", "_115175_", "_120267_", "_120269_", "hold41385", "hold42442"
+  "_106156_", "_108276_", "_114054_", "_115175_", "_120267_", "_120269_", "hold42594"
 ]
 reason = "the sticky overflow registers are new sinks of existing leaves; the gates they replace and the repair and hold buffers on rewired nets are removed. Signals stay on M2 to M7, so V7 to M9 carry the power grid alone and must stay as they were"
 
