@@ -170,7 +170,7 @@ without their driving cell, so that no arc includes the block's test
 driver on ``clk_main``. Port delays and loads do not enter the models. The
 block's derates do (5% on cells and wires, 10% on the SRAMs): without
 them, setup and hold at the PHY inputs came out 25 and 29 ps smaller at
-SS. Its clock uncertainty enters the minimum period only (635.5 ps for
+SS. Its clock uncertainty enters the minimum period only (639.5 ps for
 ``clk_main`` at SS, of which 20 ps is the uncertainty), so the top can apply its own
 uncertainty to the port checks. ``scan_en`` was left free while the views
 were written, so the scan inputs have their checks against their clock,
@@ -184,28 +184,28 @@ and ``scan_en`` and ``test_mode`` have no arcs at all.
      - TT
      - FF
    * - ``clk_main`` insertion, base
-     - 226 to 346
-     - 172 to 258
-     - 142 to 216
+     - 233 to 338
+     - 177 to 259
+     - 145 to 217
    * - ``clk_main`` minimum period, base
-     - 635.5
-     - 456.7
-     - 364.5
+     - 639.5
+     - 465.5
+     - 374.3
    * - ``clk_main`` minimum period, late change
-     - 635.5
-     - 458.3
-     - 365.8
+     - 639.5
+     - 465.5
+     - 374.3
    * - ``clk_fabric`` insertion, both
      - 206 to 244
-     - 158 to 185
-     - 132 to 153
+     - 159 to 186
+     - 132 to 154
    * - ``clk_fabric`` minimum period, both
-     - 732.5
-     - 519.4
-     - 401.4
+     - 733.7
+     - 520.9
+     - 403.0
 
-The figures come from the views of the repaired RTL's layouts (``make
-handoff``, ``runs/fault_repair.rst``). The late change's insertion is the
+The figures come from the views of the layouts with the evened clock
+trees (``make handoff``, ``runs/clock_targets.rst``). The late change's insertion is the
 base's within 0.1 ps. The shortest insertion is that of the SRAM clock
 gates, which hang two tree levels above the register leaves.
 
@@ -234,8 +234,8 @@ no file sourced from outside. The port budgets count from the mean clock
 arrival at the block's registers. The routed layout gives that arrival
 through a reference pin, the register nearest the mean at all three
 corners, and each file names it together with the mean arrival at SS, TT
-and FF (347.4, 263.0 and 215.5 ps on ``clk_main`` in both revisions, and
-222.0, 168.0 and 137.6 ps on ``clk_fabric``, within 0.1 ps). A budget that is a share of
+and FF (322.2, 242.8 and 197.9 ps on ``clk_main`` in both revisions, and
+241.5, 183.1 and 149.8 ps on ``clk_fabric``, within 0.1 ps). A budget that is a share of
 the period is written as a number, with its formula in a comment above
 it.
 
@@ -377,49 +377,49 @@ those three.
      - TT
      - FF
    * - ``clk_main`` insertion, base
-     - 233 to 348
-     - 179 to 259
-     - 149 to 221
+     - 227 to 352
+     - 174 to 262
+     - 145 to 218
    * - ``clk_main`` minimum period, base
-     - 601.8
-     - 436.4
-     - 362.3
+     - 605.4
+     - 435.2
+     - 363.7
    * - ``clk_main`` minimum period, late change
-     - 613.5
-     - 438.5
-     - 362.2
+     - 607.7
+     - 435.2
+     - 363.6
    * - ``clk_fabric`` insertion, both
      - 195 to 229
      - 151 to 174
      - 126 to 144
    * - ``clk_fabric`` minimum period, both
-     - 831.6
-     - 592.7
-     - 459.7
+     - 825.9
+     - 591.5
+     - 460.3
    * - ``clk_main`` mean arrival, all registers (released grade)
-     - 314.8 (316.6)
-     - 239.6, late change 239.7 (239.4)
-     - 197.7 (195.8)
+     - 321.5 (322.2)
+     - 243.7 (242.8)
+     - 199.9 (197.9, late change 198.0)
    * - ``clk_main`` mean arrival, PHY registers (released grade)
-     - 313.5 (317.2)
-     - 238.8 (239.9)
-     - 197.3 (196.2)
+     - 324.2, late change 324.3 (323.4)
+     - 245.7 (243.8)
+     - 201.6 (198.7)
    * - ``clk_fabric`` mean arrival (released grade)
-     - 227.2 (241.0)
-     - 172.5 (182.7)
-     - 141.7 (149.5)
+     - 226.8 (241.5)
+     - 172.3 (183.1)
+     - 141.6 (149.8)
 
 The grade's root buffer is a ``BUFx16f`` RVT cell where the released
 grade has a ``BUFx24`` LVT, which keeps its mean arrivals on the released
 ones at every corner. The delivered constraints of the grade name their own
-reference pins and means, which lie within 1.9 ps of the released ones on
+reference pins and means, which lie within 2.0 ps of the released ones on
 ``clk_main``, so a top that applies the grade's SDC keeps its PHY budgets.
-The PHY registers themselves arrive 3.7 ps earlier at SS, 1.1 ps earlier
-at TT and 1.1 ps later at FF than in the released grade, within the 5 ps
-that the drop-in allows: a top that times its PHY paths with the released
-views and has less than 3.7 ps of setup or hold margin left on one of them
-must time it again with the grade's views. ``clk_fabric`` arrives 13.8,
-10.2 and 7.8 ps earlier at SS, TT and FF than in the released grade; the
+The PHY registers themselves arrive 0.8 ps later at SS, 1.9 ps later at TT
+and 2.9 ps later at FF than in the released grade, within the 5 ps that
+the drop-in allows: a top that times its PHY paths with the released views
+and has less than 2.9 ps of setup or hold margin left on one of them must
+time it again with the grade's views. ``clk_fabric`` arrives 14.7, 10.8
+and 8.2 ps earlier at SS, TT and FF than in the released grade; the
 packet ports' budgets count from its own mean, as the delivered SDC gives
 it, and the top must time the packet interface with the grade's views. The
 late change puts its eight flops on chains 1, 3, 5, 7, 9, 11, 12 and 15 of

@@ -301,12 +301,19 @@ so the east end of the die came out 30 to 45 ps late, and the small middle
 branch about 20 ps early. The clock tree stage therefore balances
 ``clk_main`` after the SRAM gates are hung (``flow/clock_balance.tcl``).
 A branch point with 10 or more tree cells over more than 100 um is split
-in two by x, each half driven from the centre of its loads. Then, from
-the root down to depth 7, every subtree of 50 or more registers that is
-8 ps or more ahead of the latest subtree at the leaf buffers' depth is
-fed through one more buffer (BUFx2, x4 or x8), the one that brings its
-mean arrival closest to that aim without passing it by more than 3 ps.
-In the base layout this split one branch point and added three buffers.
+in two by x, each half driven from the centre of its loads. A subtree of
+50 or more registers that arrives 8 ps or more after the median register
+and is fed through buffers of its own then has those buffers made a size
+larger, while each size makes it a ps or more earlier. Then, from the
+root down to depth 7, every subtree of 50 or more registers (behind a
+tree buffer or a clock gate) that is 8 ps or more ahead of the latest
+subtree at the leaf buffers' depth is slowed by whichever brings its mean
+arrival closest to that aim without passing it by more than 3 ps: its own
+buffer made one or more sizes smaller, while the clock slew at its loads
+stays within 45 ps, or one more buffer ahead of it (BUFx2, x4 or x8, up
+to three). A whole buffer adds 15 to 28 ps at SS and a size step a few.
+In the base layout of the repaired RTL this made two feed buffers larger
+and 19 tree buffers smaller, and added no buffer.
 
 A lane's PHY input registers all sit behind its front clock gate, and the
 builder leaves the eight gated branches up to 30 ps apart. The clock tree
@@ -316,7 +323,11 @@ gate fed from the tree net one level up, which makes it 35 to 55 ps
 earlier. Then the buffers right
 behind an early lane's gate are stepped down in size, all together and
 then one at a time, until its mean arrival at the slow corner is within
-2 ps of the latest lane, as long as the clock slew aim of 45 ps holds.
+2 ps of the latest lane, as long as the clock slew aim of 45 ps holds and
+the branches behind the gate stay within 8 ps of each other (or no
+further apart than before the trim): a step of one buffer alone slows
+only its branch, and two such steps once left a lane's branches 25 ps
+apart.
 Tree cells are at most 100 um apart: left free, the builder drew trunk
 wires of up to 144 um with 55 to 65 ps stages at SS.
 

@@ -186,3 +186,14 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0 (global route)
      - 0
      - 30,683 base
+   * - `Clock targets on the repaired RTL <clock_targets.rst>`_
+     - clock tree stage's balance by buffer sizes and lane trim with even branches; both grades laid out
+       again, the late change made again on each; lanes within 10 ps at every corner in both grades,
+       released skew within release 1.2's figures, skew at SS open as listed; recorded whole runs of all
+       four configurations: PASS. Slack in this row is the released grade's, against 677.6 ps
+     - +43.0 base, +43.0 change (sign-off)
+     - 0
+     - +9.1 at FF (sign-off)
+     - 0 (global route)
+     - 0
+     - 30,697 base
