@@ -260,3 +260,6 @@ equiv-final`` (equivalent), ``make eco-grid``, ``make handoff-check``, ``make GR
 of 18), and ``make check-targets-fail`` and ``make final-checks-fail`` on their faulty copies. The checks on
 the RTL and the benches alone were not run again: the RTL, the benches and their scripts are those of
 commit ``09064ac``.
+
+``make ci`` passed through ``.ci/run`` on a fresh clone of commit ``c9949c3`` in 26 minutes: 13 of 13 steps
+on the released grade and 6 of 6 on the 112 Gb/s grade.
