@@ -818,6 +818,7 @@
     end
 
     check_fit_reset(4);
+    fit_under_stepped_masks();
   endtask
 
   // A one-lane fit shows fit active clear about 3,250 clk_main cycles after the edge that takes START_FIT.
@@ -972,6 +973,101 @@
              lost, (dropped == "") ? " none" : dropped, whole, 17 - lost - whole);
     $display("fit active clear at most %0d clk_main cycles after START_FIT", longest);
     read_all(1, lanes);
+  endtask
+
+  // A fit takes the compared bits of a point as the sweep's passes, repeats and dwell times the number
+  // of bits in the lane's mask, and looks the Q table up at the difference of two logarithms in quarter
+  // steps of a power of two. With one pass, one repeat and a dwell of 4, a mask of 32 bits lies on the
+  // lowest count of its step, and one of 31 bits on the highest count of the step below: one bit fewer
+  // in the first, or one more in the second, moves the table index of every point that the fit takes.
+  // Bytes 0 to 7 of each shape hold 0 to 7 bits, rising or falling with the byte, and the high byte 3
+  // or 4, so that a count that takes one low byte's bits in place of another's differs from the mask's
+  // in every shape and leaves its step in two of them.
+  localparam int MASK_SHAPES = 4;
+
+  function automatic logic [71:0] stepped_mask(int shape);
+    logic [71:0] mask;
+    for (int b = 0; b < 8; b++) begin
+      int          ones;
+      logic [15:0] twice;
+      ones = (shape % 2 == 0) ? b : 7 - b;
+      twice = {2{8'((9'd1 << ones) - 9'd1)}} << b;
+      mask[8*b +: 8] = twice[15:8];
+    end
+    // shapes 0 and 3 hold 31 bits, shapes 1 and 2 hold 32
+    mask[71:64] = (shape == 0 || shape == 3) ? 8'h07 : 8'h0f;
+    return mask;
+  endfunction
+
+  // Contours of every lane under its stepped mask, read and compared with the model's. The model is
+  // asked for each lane's contours with one bit more or one bit fewer in the mask, toward the edge of
+  // the step, and at least one valid word must change, so that the check can see a count off by one.
+  localparam int STEPPED_VALID_WORDS = 16;
+
+  task automatic fit_under_stepped_masks();
+    logic [7:0]  lanes;
+    logic [71:0] masks [LANES];
+    int          valid [LANES];
+    int          moved [LANES];
+    string       counts;
+    lanes = 8'hff;
+    for (int lane = 0; lane < LANES; lane++) begin
+      masks[lane] = stepped_mask(lane % MASK_SHAPES);
+      void'(write_config(3, lane, 1, masks[lane][63:0]));
+      void'(write_config(3, lane, 2, 64'(masks[lane][71:64])));
+    end
+    set_targets(294, 477);
+    set_grid(3, 2, 4, 8);
+    set_timing(4, 0, 1, 1);
+    enable_lanes(lanes);
+    check_locks(lanes, 1);
+    start_sweep_tracked();
+    wait_sweep(lanes, 0);
+    track_points = 0;
+    void'(command(CMD_START_FIT));
+    wait_fit();
+    read_all(1, lanes);
+
+    counts = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [63:0] expected [CONTOUR_WORDS];
+      logic [71:0] off_by_one;
+      int          bits;
+      bits = popcount72(masks[lane]);
+      valid[lane] = 0;
+      moved[lane] = 0;
+      for (int word = 0; word < CONTOUR_WORDS; word++) begin
+        expected[word] = model.contours[lane][word];
+        if (model.contour_known[lane][word] && expected[word][63]) begin
+          valid[lane]++;
+        end
+      end
+      // a 32-bit mask loses its lowest bit, a 31-bit mask gains bit 71
+      off_by_one = masks[lane];
+      if (bits == 32) begin
+        off_by_one = off_by_one & (off_by_one - 72'd1);
+      end else begin
+        off_by_one[71] = 1'b1;
+      end
+      model.lane_mask[lane] = off_by_one;
+      model.fit_lane(lane);
+      for (int word = 0; word < CONTOUR_WORDS; word++) begin
+        if (model.contours[lane][word] !== expected[word]) begin
+          moved[lane]++;
+        end
+        model.contours[lane][word] = expected[word];
+      end
+      model.lane_mask[lane] = masks[lane];
+      if (bits != 31 && bits != 32) begin
+        fail($sformatf("lane %0d: stepped mask %h holds %0d bits, not 31 or 32", lane, masks[lane], bits));
+      end
+      if (valid[lane] < STEPPED_VALID_WORDS || moved[lane] == 0) begin
+        fail($sformatf("lane %0d, mask %h of %0d bits: %0d valid contour words, %0d of them moved by a bit %s",
+                       lane, masks[lane], bits, valid[lane], moved[lane], (bits == 32) ? "fewer" : "more"));
+      end
+      counts = $sformatf("%s %0d/%0d", counts, valid[lane], moved[lane]);
+    end
+    $display("fit under stepped masks, valid contour words and those a mask bit off would move, by lane:%s", counts);
   endtask
 
   // ------------------------------------------------------------------
