@@ -192,6 +192,16 @@ their plusargs (``+test=NAME``).
        eco`` stops when the removed cells differ from the except list.
      - ``make clock-report``, ``make final-checks-fail``, ``make eco``;
        ``runs/closure.rst``, ``runs/release.rst``
+   * - C6
+     - A fit engine that summed the wrong bytes of the mask (byte 3's
+       count in place of byte 2's) passed every test: each fit of the
+       bench ran under the full mask, whose bytes all hold 8 bits.
+     - hides a fault
+     - The bench fits every lane under masks of 31 and 32 bits whose low
+       bytes hold 0 to 7 bits, at the edges of the steps of the fit's
+       logarithm, and checks that a mask one bit off would change the
+       lane's contours.
+     - ``fit_bus``; ``runs/mask_count.rst``
    * - R13
      - With idle SRAMs gated, macro models that refill on their clock
        missed the testbench's fill event: ``memory_start`` counted 0, 12

@@ -197,3 +197,13 @@ a figure that the stage does not give yet. Each run has a record of its own besi
      - 0 (global route)
      - 0
      - 30,697 base
+   * - `The fit's count of mask bits <mask_count.rst>`_
+     - testbench only: a fit of all lanes under masks of 31 and 32 bits at the edges of the fit's
+       logarithm steps, in ``fit_bus``; a fault of the sum of mask bits that passed every test now fails
+       it; function checks: 29 of 30 and 20 of 20 mutants caught; layouts unchanged
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
