@@ -138,6 +138,10 @@ starts and from all ones::
 The layouts of both grades rebuilt for these runs draw the README's pictures byte for byte equal to the
 committed ones (``make readme-picture``, ``make GRADE=112 readme-picture``).
 
+``make ci`` passed through ``.ci/run`` on a fresh clone of commit ``fa8cd5b`` in 25 minutes, with an empty
+home: 13 of 13 steps of the released grade (``signoff-function`` in 479 s) and 6 of 6 of the 112 Gb/s
+grade.
+
 Not covered
 -----------
 
